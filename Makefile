@@ -23,7 +23,7 @@ SETUP        = flow/scripts/setup.tcl
 # a constraint that matches nothing fails the stage
 UNMATCHED    = --fail-on '\[WARNING STA-[0-9]+\] .* not found'
 
-.PHONY: all synth floorplan place timing cts groute finish signoff early check-floorplan \
+.PHONY: all synth floorplan place timing cts groute finish signoff early droute eco views check-floorplan check-layout test-check-layout \
         test-check-floorplan picture tcl ci clean unit model fiber-cycles
 
 all: place
@@ -53,7 +53,7 @@ place: floorplan
 	  $(OPENROAD) flow/scripts/place.tcl
 	@$(MAKE) --no-print-directory timing STAGE_DB=3_place
 
-# slack of each mode at both corners, on a stage's database
+# slack of each mode at each corner, one corner a session, on a stage's database
 STAGE_DB ?= 3_place
 MODES     = func bist shift capture
 timing:
@@ -61,10 +61,10 @@ timing:
 	  --inputs $(FLOW_DIR)/$(STAGE_DB).odb $(SETUP) flow/scripts/timing.tcl $(SDC_FILES) \
 	  --outputs $(FLOW_DIR)/reports/$(STAGE_DB)_timing.txt $(UNMATCHED) -- \
 	  bash -c 'set -e; rm -f $(FLOW_DIR)/reports/$(STAGE_DB)_timing.txt; \
-	    for mode in $(MODES); do \
-	      STAGE_DB=$(STAGE_DB) MODE=$$mode $(OPENROAD) flow/scripts/timing.tcl; \
-	      cat $(FLOW_DIR)/reports/$(STAGE_DB)_$$mode.txt >> $(FLOW_DIR)/reports/$(STAGE_DB)_timing.txt; \
-	    done'
+	    for mode in $(MODES); do for corner in slow fast; do \
+	      STAGE_DB=$(STAGE_DB) MODE=$$mode CORNER=$$corner $(OPENROAD) flow/scripts/timing.tcl; \
+	      cat $(FLOW_DIR)/reports/$(STAGE_DB)_$${mode}_$$corner.txt >> $(FLOW_DIR)/reports/$(STAGE_DB)_timing.txt; \
+	    done; done'
 	@cat $(FLOW_DIR)/reports/$(STAGE_DB)_timing.txt
 
 cts: place
@@ -74,7 +74,6 @@ cts: place
 	  $(OPENROAD) flow/scripts/cts.tcl
 	@$(MAKE) --no-print-directory timing STAGE_DB=4_cts
 
-# global routing only; detailed routing belongs to finish
 groute: cts
 	@$(STAGE) groute --log $(FLOW_DIR)/logs/5_1_grt.log \
 	  --inputs $(FLOW_DIR)/4_cts.odb $(SETUP) flow/scripts/route.tcl $(SDC_FILES) \
@@ -82,8 +81,32 @@ groute: cts
 	  $(OPENROAD) flow/scripts/route.tcl
 	@$(MAKE) --no-print-directory timing STAGE_DB=5_1_grt
 
-finish:
-	@echo "$@: not written yet; the flow ends at global routing" && exit 1
+droute: groute
+	@$(STAGE) droute --log $(FLOW_DIR)/logs/5_2_route.log \
+	  --inputs $(FLOW_DIR)/5_1_grt.odb $(SETUP) flow/scripts/droute.tcl $(SDC_FILES) \
+	  --outputs $(FLOW_DIR)/5_2_route.odb $(UNMATCHED) -- \
+	  $(OPENROAD) flow/scripts/droute.tcl
+
+# setup at the slow corner, then hold at the fast corner, each a session of its own
+eco: droute
+	@$(STAGE) eco --log $(FLOW_DIR)/logs/5_3_eco.log \
+	  --inputs $(FLOW_DIR)/5_2_route.odb flow/scripts/eco.tcl $(SDC_FILES) \
+	  --outputs $(FLOW_DIR)/5_3_eco.odb $(UNMATCHED) -- \
+	  bash -c 'set -e; \
+	    CORNER=slow ECO_IN=5_2_route ECO_OUT=5_3_eco_setup $(OPENROAD) flow/scripts/eco.tcl; \
+	    CORNER=fast ECO_IN=5_3_eco_setup ECO_OUT=5_3_eco $(OPENROAD) flow/scripts/eco.tcl'
+	@$(MAKE) --no-print-directory timing STAGE_DB=5_3_eco
+
+finish: eco
+	@echo "$@: not written yet; the flow ends at detailed routing" && exit 1
+
+# hand-off views: netlist, abstract LEF, SDC, and SPEF and Liberty at each corner
+VIEWS = $(addprefix $(FLOW_DIR)/views/hopeite_chip,.v .lef .sdc _slow.spef _fast.spef _slow.lib _fast.lib)
+views: finish
+	@$(STAGE) views --log $(FLOW_DIR)/logs/views.log \
+	  --inputs $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl $(SDC_FILES) \
+	  --outputs $(VIEWS) --fail-on 'RCX-0107' 'RCX-0134' -- \
+	  bash -c 'set -e; for corner in slow fast; do CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl; done'
 
 signoff:
 	signoff run signoff/hopeite.toml
@@ -92,7 +115,15 @@ early: place
 	signoff run signoff/hopeite.toml --early $(FLOW_DIR)/3_place.odb
 
 check-floorplan: place
-	CHECK_DB=$(FLOW_DIR)/3_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
+	CHECK_STAGE=place CHECK_DB=$(FLOW_DIR)/3_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# floorplan, scan and routing rules on the final database
+check-layout: finish
+	CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_GRT_LOG=$(FLOW_DIR)/logs/5_1_grt.log $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# the check must reject planted faults in a copy of the final database
+test-check-layout: finish
+	FLOW_DIR=$(FLOW_DIR) bash tests/check_layout_rejects.sh $(FLOW_DIR)/6_final.odb
 
 # the check must reject a layout with a rotated macro and a cell in the
 # reserved square

@@ -39,6 +39,11 @@ ADC data is sampled on the rising edge of adc_clk and may change 1.5 ns to
 the rising edge of res_clk and is sampled by the receiver on the next rising
 edge (output delay 7.8 ns, hold 0 ns at the pads).
 
+In test mode the tester runs core_clk at 25 MHz while shifting and at
+115.2 MHz for the capture pulse. It changes scan_in and scan_en 0 ns to 10 ns
+after a rising core_clk edge at the pins, and reads scan_out 10 ns before the
+next edge.
+
 Operation
 ---------
 

@@ -27,7 +27,7 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 
 set +e
-CHECK_DEF=$work/bad.def openroad -exit -no_init -no_splash flow/scripts/check_floorplan.tcl > "$work/check.log" 2>&1
+CHECK_STAGE=place CHECK_DEF=$work/bad.def openroad -exit -no_init -no_splash flow/scripts/check_floorplan.tcl > "$work/check.log" 2>&1
 status=$?
 set -e
 

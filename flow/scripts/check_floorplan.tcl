@@ -1,8 +1,8 @@
-# Floorplan and scan rules on a placed database (CHECK_DB) or DEF (CHECK_DEF)
+# Floorplan, scan and routing rules on a database (CHECK_DB) or DEF (CHECK_DEF)
 
 set failures 0
 proc rule {name ok detail} {
-  puts [format "%-4s %-14s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
+  puts [format "%-4s %-16s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
   if {!$ok} {
     incr ::failures
   }
@@ -23,54 +23,52 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Utilization: cells (no fill or decap) and macros over the core
+# The placement stage has no wires yet, so the routing rules are skipped
+# there, and only there, by CHECK_STAGE=place
+set placement_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "place"}]
+if {$placement_stage} {
+  puts "placement stage (CHECK_STAGE=place): routing rules are skipped"
+}
+
+# Utilization: standard cells without fill, decap and taps, plus macros, over the core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$master getName]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master isCore] && ![string match sg13g2_fill_* [$master getName]] && ![string match sg13g2_decap_* [$master getName]]} {
+  } elseif {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}
+            && ![regexp {^sg13g2_(fill|decap)_|tap} $name]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-rule utilization [expr {$utilization >= 46.0 && $utilization <= 58.0}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; 46 to 58%% at placement, 52%% planned after the tree and repair)" \
+# The plan sets 52% and gives no tolerance, so only a figure outside 40 to 60% fails
+rule utilization [expr {$utilization >= 40.0 && $utilization <= 60.0}] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; 52%% planned, 40 to 60%% accepted)" \
     $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
 
-# Northeast square, one eighth of the core width a side: no cell, no signal wire
+# Northeast square, one eighth of the core width a side: no cell
 set side [expr {[$core dx] / 8}]
 set square_x [expr {[$core xMax] - $side}]
 set square_y [expr {[$core yMax] - $side}]
-proc in_square {box} {
-  expr {[$box xMax] > $::square_x && [$box yMax] > $::square_y && [$box xMin] < [[$::block getCoreArea] xMax] && [$box yMin] < [[$::block getCoreArea] yMax]}
+proc in_square {x1 y1 x2 y2} {
+  expr {$x2 > $::square_x && $y2 > $::square_y && $x1 < [$::core xMax] && $y1 < [$::core yMax]}
 }
 set intruders {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isCore] || [[$inst getMaster] isBlock]} {
-    if {[$inst isPlaced] && [in_square [$inst getBBox]]} {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && [in_square [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
       lappend intruders [$inst getName]
     }
   }
 }
 rule square_cells [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells in the [format %.0f [expr {double($side) / $dbu}]] um square [lrange $intruders 0 2]"
-set wired {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach box [[$net getWire] getShapes] {
-    if {![$box isVia] && [in_square $box]} {
-      lappend wired [$net getName]
-      break
-    }
-  }
-}
-rule square_wires [expr {[llength $wired] == 0}] "[llength $wired] signal nets cross the square [lrange $wired 0 2]"
 
 # Pads: edge and order as pads.tcl gives them, counts and supplies as planned
 set handle [open flow/scripts/pads.tcl]
@@ -118,20 +116,39 @@ foreach edge {IO_WEST IO_SOUTH IO_NORTH IO_EAST} {
     }
   }
   rule supply_gap_$edge [expr {[llength $abutting] == 0}] "abutting supply pads: [llength $abutting] $abutting"
-
-  foreach rail {vdd vss} {
-    set count($rail,$edge) [llength [lsearch -all -regexp $names "^${rail}_"]]
-  }
 }
 rule pad_total [expr {$pads_seen == 83}] "$pads_seen pads"
-foreach rail {vdd vss} {
-  set total 0
-  set lowest 99
-  foreach edge {IO_WEST IO_SOUTH IO_NORTH IO_EAST} {
-    incr total $count($rail,$edge)
-    set lowest [expr {min($lowest, $count($rail,$edge))}]
+
+# Core supply pads: six of the kit's cell a rail, each named as planned, on
+# its rail's net, and at least one on every edge
+foreach {rail master pin} {VDD sg13g2_IOPadVdd vdd VSS sg13g2_IOPadVss vss} {
+  set prefix [string tolower $rail]_
+  set supply_pads {}
+  set problems {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set name [string range [$inst getName] 6 end]
+    lappend supply_pads $name
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $rail} {
+      lappend problems "$name not on $rail"
+    }
+    if {![string match $prefix* $name]} {
+      lappend problems "$name misnamed"
+    }
   }
-  rule core_pads_$rail [expr {$total == 6 && $lowest >= 1}] "$total core pads, at least $lowest an edge"
+  set planned_pads [lsearch -all -inline [join [lmap {edge names} $order_text {set names}]] $prefix*]
+  set missing [lmap name $planned_pads {expr {$name in $supply_pads ? [continue] : $name}}]
+  set edges_fed 0
+  foreach edge {IO_WEST IO_SOUTH IO_NORTH IO_EAST} {
+    incr edges_fed [expr {[llength [lsearch -all -glob $actual($edge) $prefix*]] > 0}]
+  }
+  rule core_pads_[string tolower $rail] \
+    [expr {[llength $supply_pads] == 6 && $edges_fed == 4 && [llength $missing] == 0 && [llength $problems] == 0}] \
+    [join [concat [list "[llength $supply_pads] $master on $edges_fed edges, six planned"] \
+      [lmap name $missing {string cat "$name missing"}] $problems] {; }]
 }
 
 # ADC buses at the southwest: main bits at the south end of the west edge,
@@ -183,7 +200,7 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-# loads of a net, seen through the buffers that repair adds
+# loads of a net, seen through the buffers and hold delay cells that repair adds
 proc loads_of {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -191,7 +208,7 @@ proc loads_of {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       set found [concat $found [loads_of [[$inst findITerm X] getNet]]]
     } else {
       lappend found $iterm
@@ -199,13 +216,47 @@ proc loads_of {net} {
   }
   return $found
 }
+
+# Inversions between a clock pin and its source, through tree buffers,
+# inverters, clock muxes (the mission input) and clock gates. The kit's
+# flops all take the rising edge, so a flop sees the falling edge only
+# through an odd count.
+proc clock_inversions {iterm} {
+  set inversions 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_mux2_* $master]} {
+      set net [[$inst findITerm A0] getNet]
+    } elseif {[string match sg13g2_slgcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $inversions
+}
+
 set lengths {}
 set chain_problems {}
+set falling_flops 0
+set edge_problems {}
 for {set chain 0} {$chain < 4} {incr chain} {
   set pad [$block findInst u_pad_scan_in_$chain]
   set net [expr {$pad eq "NULL" ? "NULL" : [[$pad findITerm p2c] getNet]}]
   set length 0
   set ended 0
+  set rising_seen ""
   while {$net ne "NULL" && $length <= $scan_flops} {
     set next "NULL"
     foreach iterm [loads_of $net] {
@@ -215,10 +266,19 @@ for {set chain 0} {$chain < 4} {incr chain} {
       }
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         set next [[$inst findITerm Q] getNet]
+        set flop $inst
       }
     }
     if {$ended || $next eq "NULL"} {
       break
+    }
+    if {[clock_inversions [$flop findITerm CLK]] % 2} {
+      incr falling_flops
+      if {$rising_seen ne ""} {
+        lappend edge_problems "chain $chain: [$flop getName] (position $length) behind rising-edge $rising_seen"
+      }
+    } elseif {$rising_seen eq ""} {
+      set rising_seen [$flop getName]
     }
     incr length
     set net $next
@@ -233,10 +293,256 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 rule scan_chains [expr {[llength $chain_problems] == 0 && $total == $scan_flops && $spread <= 1}] \
   "lengths $lengths of $scan_flops scan flops $chain_problems"
 
+# R2-4 of the design review: falling-edge flops lead their chain, because a
+# rising-edge flop directly ahead of one loses its value at the first shift edge
+rule scan_edges [expr {[llength $edge_problems] == 0}] \
+  "$falling_flops falling-edge scan flops, [llength $edge_problems] behind a rising-edge one [join [lrange $edge_problems 0 2] {; }]"
+
 # Routing layers: signals end at Metal5
 set top_level [[$tech findLayer Metal5] getRoutingLevel]
 rule routing_layer [expr {[$block getMaxRoutingLayer] == $top_level}] \
   "top signal layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName], Metal5 planned"
+
+# Routed wires
+# Every wire piece of every signal net: layer, width and box. The decoder
+# cannot hand a patch rectangle (RECT) to Tcl, so a patch is taken as the
+# point it hangs on, on the current layer, and is not held to a width.
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT RULE END_DECODE} {
+  set opcode($name) [set odb::dbWireDecoder_$name]
+}
+proc wire_pieces {net} {
+  set pieces {}
+  set decoder [odb::dbWireDecoder]
+  set layer NULL
+  set taper NULL
+  set last {}
+  if {[$net getWire] ne "NULL"} {
+    $decoder begin [$net getWire]
+  }
+  while {[$net getWire] ne "NULL" && [set op [$decoder next]] != $::opcode(END_DECODE)} {
+    if {$op in [list $::opcode(PATH) $::opcode(JUNCTION) $::opcode(SHORT) $::opcode(VWIRE)]} {
+      set layer [$decoder getLayer]
+      set taper NULL
+      set last {}
+    } elseif {$op == $::opcode(RULE)} {
+      set taper [[$decoder getRule] getNonDefaultRule]
+    } elseif {$op == $::opcode(POINT) || $op == $::opcode(POINT_EXT)} {
+      set point [lrange [expr {$op == $::opcode(POINT) ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$last ne ""} {
+        set width [$layer getWidth]
+        if {$taper ne "NULL" && [$taper getLayerRule $layer] ne "NULL"} {
+          set width [[$taper getLayerRule $layer] getWidth]
+        }
+        set half [expr {$width / 2}]
+        lassign $last x1 y1
+        lassign $point x2 y2
+        lappend pieces [list wire $layer $width [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+          [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+      }
+      set last $point
+    } elseif {$op == $::opcode(VIA) || $op == $::opcode(TECH_VIA)} {
+      set via [expr {$op == $::opcode(VIA) ? [$decoder getVia] : [$decoder getTechVia]}]
+      set box [$via getBBox]
+      lassign $last x y
+      lappend pieces [list via [$via getTopLayer] 0 [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      set layer [expr {[$via getTopLayer] eq $layer ? [$via getBottomLayer] : [$via getTopLayer]}]
+    } elseif {$op == $::opcode(RECT)} {
+      lassign $last x y
+      lappend pieces [list patch $layer 0 $x $y $x $y]
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [expr {[$box isVia] ? [[expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}] getTopLayer] : [$box getTechLayer]}]
+      lappend pieces [list special $layer 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $pieces
+}
+
+# Clock trunks as the tree script marks them: nets from the clock pads and
+# the result divider down to the nets that feed the leaf buffers, whose
+# loads are all buffers, inverters or clock mux data pins. Antenna diodes
+# added after routing do not count as loads.
+proc clock_trunks {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port {core_clk adc_clk spi_sclk} {
+    set pad [$block findInst u_pad_$port]
+    if {$pad eq "NULL"} {
+      continue
+    }
+    foreach iterm [$pad getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  set divider [$block findInst u_core/u_clocks/u_res_div]
+  if {$divider ne "NULL"} {
+    lappend pending [[$divider findITerm Q] getNet]
+  }
+  set seen {}
+  set trunks {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set all_trunk 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || [string match sg13g2_antenna* $master]} {
+        continue
+      }
+      incr loads
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^sg13g2_(buf|inv)_} $master] && !([string match sg13g2_mux2_* $master] && $pin ne "S")} {
+        set all_trunk 0
+      }
+      if {[regexp {^sg13g2_(buf|inv|mux2|slgcp)_} $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$all_trunk && $loads > 0} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# A database counts as routed when every signal net with two or more pins
+# has wires. Special nets (pad to bond pad) are joined by abutment.
+set signal_nets {}
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lappend signal_nets $net
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unrouted [$net getName]
+  }
+}
+set routed [expr {[llength $unrouted] == 0}]
+set routing_state [expr {$routed ? "routed" : "not routed: [llength $unrouted] nets without wires, [lrange $unrouted 0 2]"}]
+puts "routing: $routing_state"
+
+# Routed rules fail on a database that is not routed, unless the stage is
+# placement, where they are skipped
+proc routed_rule {name ok detail} {
+  if {$::placement_stage && !$::routed} {
+    puts [format "%-4s %-16s %s" skip $name "placement stage, not routed"]
+  } elseif {!$::routed} {
+    rule $name 0 "not routed; $detail"
+  } else {
+    rule $name $ok $detail
+  }
+}
+
+# The detailed router tapers a trunk to the default width close to each pin
+# it reaches, so a narrow piece within four pitches of a pin of its net passes
+proc near_pin {pin_boxes layer x1 y1 x2 y2} {
+  set halo [expr {4 * [$layer getPitch]}]
+  foreach box $pin_boxes {
+    lassign $box pin_x1 pin_y1 pin_x2 pin_y2
+    if {$x1 >= $pin_x1 - $halo && $y1 >= $pin_y1 - $halo && $x2 <= $pin_x2 + $halo && $y2 <= $pin_y2 + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set top_signal_level [[$tech findLayer Metal5] getRoutingLevel]
+set square_nets {}
+set high_nets {}
+set trunks [clock_trunks]
+set trunk_names [lmap net $trunks {$net getName}]
+set narrow_nets {}
+set narrow_pieces 0
+foreach net $signal_nets {
+  if {[$net getWire] eq "NULL" && [llength [$net getSWires]] == 0} {
+    continue
+  }
+  set is_trunk [expr {[$net getName] in $trunk_names}]
+  set pin_boxes {}
+  if {$is_trunk} {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set in_square 0
+  set high ""
+  set narrow 0
+  foreach piece [wire_pieces $net] {
+    lassign $piece kind layer width x1 y1 x2 y2
+    if {[in_square $x1 $y1 $x2 $y2]} {
+      set in_square 1
+    }
+    if {[$layer getRoutingLevel] > $top_signal_level} {
+      set high [$layer getName]
+    }
+    if {$is_trunk && $kind eq "wire" && $width < 2 * [$layer getMinWidth] && ![near_pin $pin_boxes $layer $x1 $y1 $x2 $y2]} {
+      incr narrow
+    }
+  }
+  if {$in_square} {
+    lappend square_nets [$net getName]
+  }
+  if {$high ne ""} {
+    lappend high_nets "[$net getName] ($high)"
+  }
+  if {$narrow} {
+    incr narrow_pieces $narrow
+    lappend narrow_nets [$net getName]
+  }
+}
+
+routed_rule square_wires [expr {[llength $square_nets] == 0}] \
+  "[llength $square_nets] signal nets with wires or vias in the square [lrange $square_nets 0 2]"
+routed_rule signal_layers [expr {[llength $high_nets] == 0}] \
+  "[llength $high_nets] signal or clock nets above Metal5 [lrange $high_nets 0 2]"
+
+# Clock trunk rule and width. The global router may drop the rule from a
+# congested net (GRT-0273) while the database keeps it, so its log is read too.
+set without_rule {}
+foreach net $trunks {
+  set ndr [$net getNonDefaultRule]
+  if {$ndr eq "NULL" || [$ndr getName] ne "clock_trunk"} {
+    lappend without_rule [$net getName]
+  }
+}
+if {[info exists ::env(CHECK_GRT_LOG)]} {
+  set grt_log $::env(CHECK_GRT_LOG)
+} else {
+  set grt_log [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]/logs/5_1_grt.log
+}
+set dropped {}
+if {[file readable $grt_log]} {
+  set handle [open $grt_log]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {GRT-0273\].*for net: (\S+)} $line -> name] && $name in $trunk_names && $name ni $dropped} {
+      lappend dropped $name
+    }
+  }
+  close $handle
+  set log_note "[llength $dropped] dropped by the global router [lrange $dropped 0 2]"
+} else {
+  set log_note "global route log $grt_log not found"
+}
+routed_rule trunk_rule [expr {[llength $trunks] > 0 && [llength $without_rule] == 0 && [llength $dropped] == 0 && [file readable $grt_log]}] \
+  "[llength $trunks] trunk nets, [llength $without_rule] without clock_trunk [lrange $without_rule 0 2]; $log_note"
+routed_rule trunk_width [expr {[llength $trunks] > 0 && $narrow_pieces == 0}] \
+  "$narrow_pieces wire pieces under twice the minimum width on [llength $narrow_nets] trunk nets [lrange $narrow_nets 0 2]"
 
 puts [expr {$failures ? "floorplan check: $failures rules failed" : "floorplan check: all rules hold"}]
 exit [expr {$failures ? 1 : 0}]

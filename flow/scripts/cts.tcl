@@ -80,6 +80,23 @@ foreach net [$block getNets] {
   }
 }
 
+# Each gate first moves beside the clock pin of its memory, so that the
+# gated wire is short and the gate is hung on a net near the memory
+proc memory_clock_pin {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [$iterm getBBox]
+    }
+  }
+  error "[$gate getName] drives no memory"
+}
+
+foreach gate $memory_gates {
+  set pin [memory_clock_pin $gate]
+  $gate setLocation [$pin xMin] [$pin yMin]
+}
+detailed_placement
+
 foreach gate $memory_gates {
   lassign [$gate getLocation] gate_x gate_y
   set best {}

@@ -23,8 +23,9 @@ remove_buffers
 
 # Core size
 # Utilization counts standard cells (no fill or decap) and macros over the
-# core. The synthesized cells grow by scan, the clock tree, repair and about
-# 1,900 hold cells at the macro inputs; we allow 35% for that.
+# core. The synthesized cells grow by scan, tie cells, the clock tree and
+# repair. The tree stage of the first full run measured 1.32 times the
+# synthesized area, so we allow 1.33.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set growth 1.35
+set growth 1.33
 set target_utilization 0.52
 set derived_side [expr {sqrt(($cell_area * $growth + $macro_area) / $target_utilization)}]
 puts [format "Cells %.0f um2, macros %.0f um2, core for %.0f%%: %.0f um a side" \
@@ -49,9 +50,11 @@ if {[info exists ::env(CORE_SIDE)] && $::env(CORE_SIDE) ne ""} {
 
 # Core and die on a 30.24 um grid, a whole number of sites (0.48 um) and
 # rows (3.78 um), so that cell pins fall on the routing tracks. The pad ring
-# ends 320 um inside the die edge, and the core ring needs 35 um more.
+# ends 320 um inside the die edge, and the core ring needs 35 um more. The
+# side goes to the nearest grid step, which keeps utilization within half a
+# point of the target.
 set grid 30.24
-set core_side [expr {ceil($core_side / $grid) * $grid}]
+set core_side [expr {round($core_side / $grid) * $grid}]
 set margin [expr {ceil((320.0 + 35.0) / $grid) * $grid}]
 set die_side [expr {$core_side + 2 * $margin}]
 puts [format "Core %.2f um, die %.2f um" $core_side $die_side]
@@ -82,10 +85,22 @@ proc macro_size {inst} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# x on the site grid, y on the row grid
+# x on the site grid, y on the row grid. The signal pins lie along the
+# macro's bottom edge, 0.26 um tall. A mirrored macro brings them to its top,
+# where a height that is not a whole number of 0.42 um tracks can leave every
+# horizontal track outside the pins (DRT-0418 on the twiddle macro), so a
+# mirrored macro moves by up to 0.21 um to centre a track on its pins.
 proc place_at {inst x y orient} {
   set x [expr {round($x / 0.48) * 0.48}]
   set y [expr {round($y / 3.78) * 3.78}]
+  if {$orient eq "MX"} {
+    lassign [macro_size $inst] width height
+    set shift [expr {fmod(0.13 - fmod($y + $height, 0.42) + 0.84, 0.42)}]
+    if {$shift > 0.21} {
+      set shift [expr {$shift - 0.42}]
+    }
+    set y [expr {round(($y + $shift) * 200) / 200.0}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 

@@ -9,10 +9,12 @@ set_propagated_clock [all_clocks]
 # Layers
 # The floorplan keeps signals on Metal2 to Metal5 and already put the
 # tracks on the cells' grid. Metal2 and Metal3 carry most pin access, so
-# they get the largest reductions to keep detailed routing fast.
+# they get the largest reductions to keep detailed routing fast. At 0.5 on
+# Metal3, one gcell at the corner of R1 overflowed by one track where two
+# trunk nets with the double rule meet a register-file net.
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -24,8 +26,8 @@ pin_access
 global_route -congestion_report_file $flow_dir/reports/5_1_grt_congestion.rpt \
   -congestion_iterations 10 -allow_congestion -verbose
 
-# Antennas, one round on the global routes
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+# Antennas are repaired after detailed routing: the incremental reroute
+# after a repair here had not finished in 18 minutes
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing

@@ -1,8 +1,16 @@
-# Slack of one mode at both corners on a stage's database
+# Slack of one mode at one corner on a stage's database
 
-source flow/scripts/setup.tcl
+# One corner a session, as sign-off reads it. With both loaded, the divided
+# result clock takes the slow latency up to its divider at the fast corner
+# too, and hold at res_valid reads several ns short.
+set flow_dir $::env(FLOW_DIR)
 set stage $::env(STAGE_DB)
 set mode $::env(MODE)
+set corner $::env(CORNER)
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
 read_db $flow_dir/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc flow/sdc/$mode.sdc
@@ -20,21 +28,15 @@ if {[grt::have_routes]} {
 
 set reports $flow_dir/reports
 file mkdir $reports
-set line [format "%-8s" $mode]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  set setup_wns [sta::worst_slack_scene $scene max]
-  set setup_tns [sta::total_negative_slack_scene_cmd $scene max]
-  set hold_wns [sta::worst_slack_scene $scene min]
-  set hold_tns [sta::total_negative_slack_scene_cmd $scene min]
-  append line [format "  %-4s setup %8.3f %10.2f  hold %8.3f %10.2f" $corner \
-    [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns] [sta::time_sta_ui $hold_tns]]
-}
+set scene [sta::find_scene $corner]
+set line [format "%-8s  %-4s setup %8.3f %10.2f  hold %8.3f %10.2f" $mode $corner \
+  [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+  [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 puts $line
-set handle [open $reports/${stage}_$mode.txt w]
+set handle [open $reports/${stage}_${mode}_$corner.txt w]
 puts $handle $line
 close $handle
 
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} > $reports/${stage}_${mode}_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/${stage}_${mode}_hold.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} > $reports/${stage}_${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $reports/${stage}_${mode}_${corner}_hold.rpt
 check_setup -verbose > $reports/${stage}_${mode}_check_setup.rpt

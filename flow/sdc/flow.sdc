@@ -25,5 +25,10 @@ set_false_path -hold -from [get_ports {test_mode scan_en}]
 set_false_path -from [get_clocks core_clk] -to [get_ports spi_miso]
 set_false_path -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks core_clk]
 
+# The same holds for the ADC inputs: core_clk reaches the ADC port registers
+# only through the test clock mux, and in test the tester drives these pins at
+# the timing that the capture and shift modes give them
+set_false_path -from [get_ports {adc_main[*] adc_aux[*]}] -to [get_clocks core_clk]
+
 # multicycle paths
 source flow/sdc/paths.tcl
