@@ -24,7 +24,7 @@ SETUP        = flow/scripts/setup.tcl
 UNMATCHED    = --fail-on '\[WARNING STA-[0-9]+\] .* not found'
 
 .PHONY: all synth floorplan place timing cts groute finish signoff early droute eco views check-floorplan check-layout test-check-layout \
-        test-check-floorplan picture tcl ci clean unit model fiber-cycles
+        test-check-floorplan scan-flush reset-x test-gate picture tcl ci clean unit model fiber-cycles
 
 all: place
 
@@ -129,6 +129,18 @@ test-check-layout: finish
 # reserved square
 test-check-floorplan: place
 	FLOW_DIR=$(FLOW_DIR) bash tests/check_floorplan_rejects.sh $(FLOW_DIR)/3_place.def
+
+# scan shift through the four chains, and no unknown output after rst_n, on the final netlist
+scan-flush: finish
+	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/scan_flush.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/logs/3_place.log
+
+reset-x: finish
+	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/reset_x.sh $(FLOW_DIR)/6_final.v
+	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/reset_x.sh --rtl
+
+# both checks must reject planted faults in copies of the final netlist
+test-gate: finish
+	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/gate_rejects.sh $(FLOW_DIR)/6_final.v
 
 # placement picture for the run record
 PICTURE ?= runs/place.png

@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Copy of a chip netlist with one planted fault, for showing that the gate checks fail."""
+
+import argparse
+import sys
+
+from netlist import Netlist
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("output")
+parser.add_argument("fault", choices=["swap-scd", "tie-sce", "float-d", "drop-reset"])
+parser.add_argument("--position", type=int, default=100, help="flop on the chain, counted from scan_in")
+parser.add_argument("--chain", type=int, default=0)
+parser.add_argument("--port", default="irq", help="output whose driving flop takes the fault")
+args = parser.parse_args()
+
+design = Netlist(args.netlist)
+
+
+def chain_flop(chain):
+    members, _, problem = design.trace_chain(chain)
+    if problem or args.position >= len(members):
+        sys.exit(f"break_netlist: chain {chain} cannot take a fault at {args.position}")
+    return members[len(members) - 1 - args.position]
+
+
+def port_flop(port):
+    pad = design.pad_on_port(port, "sg13g2_IOPadOut")
+    found, _, _ = design.source(design.pins[pad]["c2p"])
+    if found is None or "RESET_B" not in design.pins[found[0]]:
+        sys.exit(f"break_netlist: {port} is not driven by a flop")
+    return found[0]
+
+
+# Swapping at the same position on two chains keeps every length, so the
+# chains cross without changing size.
+if args.fault == "swap-scd":
+    first = chain_flop(args.chain)
+    second = chain_flop((args.chain + 1) % 4)
+    first_net = design.pins[first]["SCD"]
+    design.reconnect(first, "SCD", design.pins[second]["SCD"])
+    design.reconnect(second, "SCD", first_net)
+    target = f"{first} and {second}"
+elif args.fault == "tie-sce":
+    target = chain_flop(args.chain)
+    design.reconnect(target, "SCE", "1'b0")
+elif args.fault == "float-d":
+    target = port_flop(args.port)
+    design.reconnect(target, "D", "")
+else:
+    target = port_flop(args.port)
+    design.reconnect(target, "RESET_B", "1'b1")
+
+with open(args.output, "w") as handle:
+    handle.write(design.text)
+print(f"break_netlist: {args.fault} on {target}")
