@@ -7,8 +7,6 @@ read_sdc flow/sdc/flow.sdc
 set_propagated_clock [all_clocks]
 
 set route_args [list \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 \
   -output_drc $flow_dir/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1]

@@ -86,8 +86,6 @@ foreach net [dict values $touched] {
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 \
   -output_drc $flow_dir/reports/$::env(ECO_OUT)_drc.rpt \
   -verbose 1
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

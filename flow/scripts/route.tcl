@@ -9,12 +9,14 @@ set_propagated_clock [all_clocks]
 # Layers
 # The floorplan keeps signals on Metal2 to Metal5 and already put the
 # tracks on the cells' grid. Metal2 and Metal3 carry most pin access, so
-# they get the largest reductions to keep detailed routing fast. At 0.5 on
-# Metal3, one gcell at the corner of R1 overflowed by one track where two
-# trunk nets with the double rule meet a register-file net.
+# they get the largest reductions to keep detailed routing fast. Metal3
+# keeps more than Metal2: a gcell that a macro's lower edge cuts has only
+# about five Metal3 tracks, and at 0.45 and 0.5 one such gcell at the corner
+# of R1 overflowed by one track with a clock net of double width and a
+# register-file net in it.
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -28,6 +30,23 @@ global_route -congestion_report_file $flow_dir/reports/5_1_grt_congestion.rpt \
 
 # Antennas are repaired after detailed routing: the incremental reroute
 # after a repair here had not finished in 18 minutes
+
+# Repair on global-route parasitics
+# The routes are longer than placement's estimates where nets go round the
+# macros: without this step func setup read -3.43 ns, from capture's control
+# gates driving 0.27 pF with 3.7 ns slews. The repaired netlist is routed
+# again from scratch, because the incremental reroute stopped on a heap
+# underflow (GRT-0183).
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+repair_design
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $flow_dir/reports/5_1_grt_congestion.rpt \
+  -congestion_iterations 10 -allow_congestion -verbose
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing
