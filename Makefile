@@ -24,7 +24,7 @@ SETUP        = flow/scripts/setup.tcl
 UNMATCHED    = --fail-on '\[WARNING STA-[0-9]+\] .* not found'
 
 .PHONY: all synth floorplan place timing cts groute finish signoff early droute eco views check-floorplan check-layout test-check-layout \
-        test-check-floorplan scan-flush reset-x test-gate picture tcl ci clean unit model fiber-cycles
+        test-check-floorplan scan-flush reset-x test-gate capture-power shift-power bist-power em test-em picture tcl ci clean unit model fiber-cycles
 
 all: place
 
@@ -97,8 +97,16 @@ eco: droute
 	    CORNER=fast ECO_IN=5_3_eco_setup ECO_OUT=5_3_eco $(OPENROAD) flow/scripts/eco.tcl'
 	@$(MAKE) --no-print-directory timing STAGE_DB=5_3_eco
 
+# final database, netlist and DEF, then the GDS with seal ring and fill
 finish: eco
-	@echo "$@: not written yet; the flow ends at detailed routing" && exit 1
+	@$(STAGE) finish --log $(FLOW_DIR)/logs/6_finish.log \
+	  --inputs $(FLOW_DIR)/5_3_eco.odb $(SETUP) flow/scripts/finish.tcl flow/scripts/gds.py \
+	  --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds \
+	  --fail-on '^ERROR:' -- \
+	  bash -c '$(OPENROAD) flow/scripts/finish.tcl && \
+	    $(PYTHON_EXE) flow/scripts/gds.py --def $(FLOW_DIR)/6_final.def --out $(FLOW_DIR)/6_final.gds \
+	      --map $(PLATFORM_DIR)/sg13g2.map --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	      --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)'
 
 # hand-off views: netlist, abstract LEF, SDC, and SPEF and Liberty at each corner
 VIEWS = $(addprefix $(FLOW_DIR)/views/hopeite_chip,.v .lef .sdc _slow.spef _fast.spef _slow.lib _fast.lib)
@@ -141,6 +149,27 @@ reset-x: finish
 # both checks must reject planted faults in copies of the final netlist
 test-gate: finish
 	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/gate_rejects.sh $(FLOW_DIR)/6_final.v
+
+# power and IR drop in test: capture at 8.68 ns, shift at 40 ns, BIST
+capture-power:
+	signoff run signoff/hopeite-capture.toml --only power,ir
+shift-power:
+	signoff run signoff/hopeite-capture.toml -D mode=shift -D period=40 --only power,ir
+bist-power:
+	signoff run signoff/hopeite-capture.toml -D mode=bist -D window=bist --only power,ir
+
+# supply-grid EM on the functional and capture current maps
+EM_FUNC    ?= build/signoff/hopeite
+EM_CAPTURE ?= build/signoff/hopeite-capture
+em:
+	mkdir -p build/power
+	SHAPES_DB=$(FLOW_DIR)/6_final.odb SHAPES_OUT=build/power/supply_shapes.tsv $(OPENROAD) tests/power/supply_shapes.tcl
+	python3 tests/power/em_check.py --shapes build/power/supply_shapes.tsv --case func=$(EM_FUNC) --case capture=$(EM_CAPTURE)
+
+# the EM check passes the small grid and rejects its doctored copy
+test-em:
+	python3 tests/power/em_check.py --shapes tests/cases/em/supply_shapes.tsv --case func=tests/cases/em/func --case capture=tests/cases/em/capture
+	! python3 tests/power/em_check.py --shapes tests/cases/em/supply_shapes.tsv --case func=tests/cases/em/func --case capture=tests/cases/em/over
 
 # placement picture for the run record
 PICTURE ?= runs/place.png
