@@ -116,8 +116,14 @@ views: finish
 	  --outputs $(VIEWS) --fail-on 'RCX-0107' 'RCX-0134' -- \
 	  bash -c 'set -e; for corner in slow fast; do CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl; done'
 
-signoff:
-	signoff run signoff/hopeite.toml
+# the whole sign-off on the final layout, then the project's own checks;
+# every check runs, and the target fails if any of them failed
+OWN_CHECKS = check-layout test-check-layout scan-flush reset-x test-gate capture-power shift-power bist-power em test-em
+signoff: finish views
+	@status=0; \
+	signoff run signoff/hopeite.toml || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 early: place
 	signoff run signoff/hopeite.toml --early $(FLOW_DIR)/3_place.odb

@@ -83,7 +83,7 @@
       "+test=clipped",
       "+test=fraction",
       "+test=fibers8",
-      "+test=collisions"
+      "+test=collisions", "+test=capture"
     ],
     "timescale": "1ns/1ps"
   },

@@ -17,39 +17,40 @@ DR-1  a segment shifted by 8 lags gives c[0] = 50.3   serious  correlate mean-re
       and c[8] = 48.0 on raw magnitudes, so the               references                                               bench run test=bigshift (at least 9 lags)
       argmax picks lag 0 and the window loses the
       peak
-DR-2  after mean removal the peak follows sinc         serious  fit from the neighbours through an inversion table       model sweep of fractional shifts with the
+DR-2  after mean removal the peak follows sinc        serious   fit from the neighbours through an inversion table       model sweep of fractional shifts with the
       squared, and a parabola puts a shift of 0.25              (design plan, Peak and sub-lag fit)                       error bound; bench run test=fraction
       at 0.019
-DR-3  a 256-word octant of W2048 holds k = 0 to 255,   serious  store k = 1 to 256; W^0 bypasses the multiplier           model check of the transform against a
+DR-3  a 256-word octant of W2048 holds k = 0 to 255,  serious   store k = 1 to 256; W^0 bypasses the multiplier           model check of the transform against a
       but k = 256 (45 degrees) is needed and 1.0                                                                          floating-point FFT; every bench frame
       has no Q1.15 code
-DR-4  re-centering on a peak that already holds the    serious  pointers net of drift, the current drift added when      model check; bench run test=drift
+DR-4  re-centering on a peak that already holds the   serious   pointers net of drift, the current drift added when      model check; bench run test=drift
       drift adds the drift again: 5 lags of steady              the window is formed
       drift move the pointer 5, then 10
-DR-5  a reset of the ADC domain alone clears the       serious  either reset holds both pointers and the capture         bench run test=resets
+DR-5  a reset of the ADC domain alone clears the      serious   either reset holds both pointers and the capture         bench run test=resets
       write pointer while the read pointer stands               state, released ADC side first; the sweep is dropped
       at 5, and the core reads stale words                      and flagged
-DR-6  BIST started during a sweep drops the engine's   serious  BIST only from idle, MEN low and clock stopped around    bench run test=bist
+DR-6  BIST started during a sweep drops the engine's  serious   BIST only from idle, MEN low and clock stopped around    bench run test=bist
       writes and sends a wrong frame as valid                   BIST_EN changes, valid bits cleared, SPI refused
-DR-7  scan_en held at one value in every mode leaves   serious  scan_en free in shift with a 10 ns input budget          signoff --early in every mode (CI)
+DR-7  scan_en held at one value in every mode leaves  serious   scan_en free in shift with a 10 ns input budget          signoff --early in every mode (CI)
       its net untimed
-DR-8  halving bounds the magnitude only; a clipped     serious  saturate the butterfly outputs                           model check; bench run test=clipped
+DR-8  halving bounds the magnitude only; a clipped    serious   saturate the butterfly outputs                           model check; bench run test=clipped
       sweep reaches 1.25 of full scale by stage 3
-DR-9  the pad ring sits 140 um inside the die and is   serious  die = core + 2 x 320 um + core ring; the floorplan       floorplan check in CI; placement run
+DR-9  the pad ring sits 140 um inside the die and is  serious   die = core + 2 x 320 um + core ring; the floorplan       floorplan check in CI; placement run
       180 um deep, so a 2,650 um die leaves at most             script checks the core against the 1,816 um floor
       1,977 um of core
-DR-10 the operand register has four sources and only   serious  every DOUT registered at the pins, selection a stage     placed timing run per macro group;
+DR-10 the operand register has four sources and only  serious   every DOUT registered at the pins, selection a stage     placed timing run per macro group;
       0.50 ns are left; DIN and ADDR hold needs                 later; macro inputs get hold delay, counted before        cell count at first synthesis
       about 0.6 ns on about 950 inputs                          LANES is set
-DR-11 capture is the likely peak, so a functional      serious  the capture case solved on its own current map           capture-case IR and EM run (planned)
+DR-11 capture is the likely peak, so a functional     serious   the capture case solved on its own current map           make capture-power (signoff power and ir on
+                                                                                                                       the capture run); make em
       drop of 1.6% proves nothing about 2% at 1.25
       times the peak
-DR-12 bit i of R0 and R1 lie 784.5 um apart, so a      minor    buffer at each reference DOUT                            placed timing report of the reference path
+DR-12 bit i of R0 and R1 lie 784.5 um apart, so a     minor     buffer at each reference DOUT                            placed timing report of the reference path
       mux input is more than 64 fF from its pin
-DR-13 the result pads rise in 4.11 ns and fall in      minor    about 0.6 ns of delay on the nine data outputs           output hold in the routed timing run
+DR-13 the result pads rise in 4.11 ns and fall in     minor     about 0.6 ns of delay on the nine data outputs           output hold in the routed timing run
       3.91 ns into 10 pF, so hold fails by 0.25 to
       0.45 ns
-DR-14 ceil(16 / LANES) leaves lanes idle at 5, 7, 9    minor    stream a segment's 512 products over all lanes           model cycle formula; make fiber-cycles at
+DR-14 ceil(16 / LANES) leaves lanes idle at 5, 7, 9   minor     stream a segment's 512 products over all lanes           model cycle formula; make fiber-cycles at
       or 10                                                                                                                LANES 4 and 10
 ===== ============================================== ======== ======================================================== ==========================================
 
@@ -66,10 +67,10 @@ R2-1  a segment equal to its reference has a          serious  fit from the sign
 R2-2  a sweep with 2,047 crossings never completes,   serious  capture ends at TIMEOUT ADC samples or at a second       bench run test=errors
       or takes its last sample from the next sweep,             trigger; the sweep is dropped and flagged, its pair
       and the sequence stops                                    released, and the scheduler moves to the next fiber
-R2-3  a via stack that carries 55% of its limit in     serious  wire and via currents solved for the functional and     EM run on both current maps (planned)
+R2-3  a via stack that carries 55% of its limit in    serious   wire and via currents solved for the functional and     make em on both current maps
       the workload and 30% in capture is checked               the capture case, each held to 60% at 1.25 times;
       only in capture, and runs at 69% in service               shift and BIST currents reported
-R2-4  a rising-edge scan flop directly ahead of a      serious  no falling-edge flip-flop in the design; the stitching   scan stitching script check (planned)
+R2-4  a rising-edge scan flop directly ahead of a     serious   no falling-edge flip-flop in the design; the stitching   scan_edges rule of make check-layout
       falling-edge one loses its captured value at              script places any falling-edge flop at the scan-in end
       the first shift edge                                      of its chain
 ===== ============================================== ======== ======================================================== ==========================================
