@@ -24,7 +24,7 @@ SETUP        = flow/scripts/setup.tcl
 UNMATCHED    = --fail-on '\[WARNING STA-[0-9]+\] .* not found'
 
 .PHONY: all synth floorplan place timing cts groute finish signoff early droute eco views check-floorplan check-layout test-check-layout \
-        test-check-floorplan scan-flush reset-x test-gate capture-power shift-power bist-power em test-em picture tcl ci clean unit model fiber-cycles
+        test-check-floorplan scan-flush reset-x test-gate capture-power shift-power bist-power em test-em picture picture-routed tcl ci clean unit model fiber-cycles
 
 all: place
 
@@ -87,14 +87,14 @@ droute: groute
 	  --outputs $(FLOW_DIR)/5_2_route.odb $(UNMATCHED) -- \
 	  $(OPENROAD) flow/scripts/droute.tcl
 
-# setup at the slow corner, then hold at the fast corner, each a session of its own
+# hold at the fast corner, in sessions of its own: extraction, then repair
+# and routing. A second pass with ECO_CORNER=slow, ECO_IN=5_3_eco would
+# repair the slow corner's hold.
 eco: droute
-	@$(STAGE) eco --log $(FLOW_DIR)/logs/5_3_eco.log \
+	@ECO_CORNER=fast ECO_IN=5_2_route ECO_OUT=5_3_eco $(STAGE) eco --log $(FLOW_DIR)/logs/5_3_eco.log \
 	  --inputs $(FLOW_DIR)/5_2_route.odb flow/scripts/eco.tcl $(SDC_FILES) \
 	  --outputs $(FLOW_DIR)/5_3_eco.odb $(UNMATCHED) -- \
-	  bash -c 'set -e; \
-	    CORNER=slow ECO_IN=5_2_route ECO_OUT=5_3_eco_setup $(OPENROAD) flow/scripts/eco.tcl; \
-	    CORNER=fast ECO_IN=5_3_eco_setup ECO_OUT=5_3_eco $(OPENROAD) flow/scripts/eco.tcl'
+	  bash -c 'ECO_STEP=extract $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=repair $(OPENROAD) flow/scripts/eco.tcl'
 	@$(MAKE) --no-print-directory timing STAGE_DB=5_3_eco
 
 # final database, netlist and DEF, then the GDS with seal ring and fill
@@ -116,13 +116,18 @@ views: finish
 	  --outputs $(VIEWS) --fail-on 'RCX-0107' 'RCX-0134' -- \
 	  bash -c 'set -e; for corner in slow fast; do CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl; done'
 
-# the whole sign-off on the final layout, then the project's own checks;
-# every check runs, and the target fails if any of them failed
-OWN_CHECKS = check-layout test-check-layout scan-flush reset-x test-gate capture-power shift-power bist-power em test-em
+# the whole sign-off on the final layout, with the project's own checks
+# beside it; EM reads the current maps of both, so it comes last. Every
+# check runs, and the target fails if any of them failed.
+SIGNOFF_ARGS ?= -j $(NUM_CORES)
+OWN_CHECKS = check-layout test-check-layout scan-flush reset-x test-gate capture-power shift-power bist-power test-em
 signoff: finish views
 	@status=0; \
-	signoff run signoff/hopeite.toml || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/hopeite.toml $(SIGNOFF_ARGS) > $(FLOW_DIR)/logs/signoff.log 2>&1 & main=$$!; \
+	$(MAKE) --no-print-directory -k -j 3 $(OWN_CHECKS) || status=1; \
+	wait $$main || status=1; \
+	tail -n 60 $(FLOW_DIR)/logs/signoff.log; \
+	$(MAKE) --no-print-directory em || status=1; \
 	exit $$status
 
 early: place
@@ -177,10 +182,13 @@ test-em:
 	python3 tests/power/em_check.py --shapes tests/cases/em/supply_shapes.tsv --case func=tests/cases/em/func --case capture=tests/cases/em/capture
 	! python3 tests/power/em_check.py --shapes tests/cases/em/supply_shapes.tsv --case func=tests/cases/em/func --case capture=tests/cases/em/over
 
-# placement picture for the run record
+# placement and routed layout pictures for the run record
 PICTURE ?= runs/place.png
 picture: place
 	klayout -b -r flow/scripts/picture.py -rd def=$(FLOW_DIR)/3_place.def -rd png=$(PICTURE)
+
+picture-routed: finish
+	klayout -b -r flow/scripts/picture.py -rd def=$(FLOW_DIR)/6_final.def -rd png=runs/layout.png -rd routed=1
 
 ci:
 	signoff run signoff/hopeite.toml --only lock,design,bench,coverage,mutants

@@ -505,15 +505,21 @@ Metal1 to Metal5. The power grid uses Metal5, TopMetal1 and TopMetal2, with a
 core ring on the top metals fed by the six core pads of each rail, and Metal5
 straps across every macro to meet its upright Metal4 supply pins.
 
-Macros take 1.54 mm2. With about 0.65 mm2 of standard cells after scan, tree
-and repair, 52% utilization needs a core of about 4.2 mm2, about 2,050 um on
-a side. Utilization is standard-cell area (fill and decap excluded) plus
-macro area, over the core area. The platform's pad ring puts the I/O row
-140 um inside the die edge, and the I/O cells are 180 um deep, so the die is
-the core plus 2 x 320 um plus the core ring, about 2,760 um. Each edge then
-has 2,120 um between corner cells for at most 21 pads (1,680 um). The
-northeast square of the core, one eighth of the core width on a side (about
-256 um), is kept free of cells and signal wires for the process monitor.
+Macros take 1.54 mm2. Synthesis gives 0.857 mm2 of standard cells once the
+tie cells are split and ABC's buffers are removed, and scan, tie cells on the
+reset pins of flops without reset, the clock tree and repair bring that to
+1.32 times as much at the tree stage (first full run). With 1.33 times, 52%
+utilization needs (1.14 + 1.54) / 0.52 = 5.15 mm2, a core of 2,269 um on a
+side. The core is a whole number of 30.24 um steps, so that sites and rows
+both divide it, and the nearest step gives a core of 2,268.00 um. Utilization is standard-cell
+area (fill and decap excluded) plus macro area, over the core area. The
+platform's pad ring puts the I/O row 140 um inside the die edge, and the I/O
+cells are 180 um deep, so the die is the core plus 2 x 362.88 um (320 um of
+pad ring and 35 um for the core ring, rounded up to the same step), which is
+2,993.76 um on a side and 8.96 mm2. Each edge then has 2,354 um between
+corner cells for at most 21 pads (1,680 um). The northeast square of the
+core, one eighth of the core width on a side (283.5 um), is kept free of
+cells and signal wires for the process monitor.
 
 Every macro pin edge faces a street of logic. Macros stand in R0 (pins down)
 or MX (pins up), never rotated, in facing pairs:
@@ -590,3 +596,14 @@ The plan's estimate of about 30,000 cells did not hold: the correlator's
 reference and spectrum rings, the engine's three pipelined multipliers and
 the result frame buffer are each several thousand cells. The hold cells of
 the macro inputs come on top, from the flow's hold repair after the tree.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full run to GDS on (runs, first full run
+to GDS). That run called for no RTL change. Setup is met in every mode once
+the layout is extracted, and the hold misses that remain (the spectra
+memory writes, the slow corner) are left to the flow's hold repair. Coverage
+stands at 98.1% of lines and 96.5% of branches and runs in CI beside the
+mutants. From the freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message.

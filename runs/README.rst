@@ -4,7 +4,9 @@ Run record
 Each decisive run of the physical flow has a page of its own in this folder.
 The table keeps its main figures. Slack is the functional mode at the slow
 corner (1.08 V, 125 C) and hold is at the fast corner, both with ideal clocks
-until the tree is built. Area is the standard-cell area without fill, with
+until the tree is built, and from the first full run on with one corner in
+each timing session and extracted parasitics after detailed routing. DRC
+is the router's count until the kit's deck has run. Area is the standard-cell area without fill, with
 the 1.54 mm2 of macros beside it.
 
 =================== ========= ======== ========= ========= ======== ======= ===================
@@ -14,10 +16,15 @@ run                 stage     WNS (ns) TNS (ns)  hold (ns) overflow DRC     area
 `placement-lanes4`_ placement -0.112   -0.12     -0.256    not run  not run 1.03 cells, 1.54 macros
 `clock-tree`_       tree      -0.553   -4.06     -5.33     not run  not run 1.13 cells, 1.54 macros
 `clock-tree`_       groute    not run  not run   not run   0        not run 1.13 cells, 1.54 macros
+`first-route`_      tree      -0.453   -2.87     -0.212    not run  not run 1.13 cells, 1.54 macros
+`first-route`_      groute    -0.421   -3.92     -0.414    1        not run 1.14 cells, 1.54 macros
+`first-route`_      droute    +0.503   0         -0.357    0        0 (DRT) 1.14 cells, 1.54 macros
+`first-route`_      hold ECO  +0.503   0         -0.348    0        0 (DRT) 1.14 cells, 1.54 macros
 =================== ========= ======== ========= ========= ======== ======= ===================
 
 .. _first-placement: first-placement.rst
 .. _placement-lanes4: placement-lanes4.rst
 .. _clock-tree: clock-tree.rst
+.. _first-route: first-route.rst
 
 The placement picture of the latest run is ``place.png`` (``make picture``).

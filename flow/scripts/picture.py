@@ -1,4 +1,4 @@
-# Placement picture for the run record: klayout -b -r flow/scripts/picture.py -rd def=X -rd png=Y
+# Layout picture for the run record: klayout -b -r flow/scripts/picture.py -rd def=X -rd png=Y [-rd routed=1]
 import os
 
 import pya
@@ -26,6 +26,9 @@ view.max_hier()
 
 # cell outlines, macro supply pins, blockages and bond pads
 styles = {"OUTLINE": (0x606060, 1), "Metal4.PIN": (0x4080d0, 0), "PLACEMENT_BLK": (0xd02020, 5), "TopMetal2.PIN": (0xe0a000, 0)}
+# signal routing, lightly, once there is any
+if globals().get("routed", "0") == "1":
+    styles.update({"Metal2": (0xc0d8f0, 1), "Metal3": (0xa8e0a8, 1), "Metal4": (0xf0c8a0, 1), "Metal5": (0xe0b0e0, 1)})
 layer = view.begin_layers()
 while not layer.at_end():
     props = layer.current()

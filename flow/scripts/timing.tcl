@@ -15,12 +15,15 @@ read_db $flow_dir/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc flow/sdc/$mode.sdc
 
-# Clocks propagate once the tree is built, and wires follow the global
-# routes once there are any
+# Clocks propagate once the tree is built. Wires are extracted once they
+# are routed in detail, follow the global routes before that, and are
+# estimated from placement until then.
 if {![string match {[123]_*} $stage]} {
   set_propagated_clock [all_clocks]
 }
-if {[grt::have_routes]} {
+if {[string match {5_[234]_*} $stage] || [string match {6_*} $stage]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

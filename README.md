@@ -7,14 +7,16 @@ interferometer at the zero crossings of the auxiliary one, and reports the
 strain shift of 32 gauge segments per fiber on an 8-bit result port. The core
 runs at 115.2 MHz with twelve SRAM macros behind an 83-pad ring.
 
-![placement](runs/place.png)
+![layout](runs/place.png)
 
-The design is **not signed off**. CI takes it through synthesis, floorplan,
-scan replacement, power grid and placement. The clock-tree stage (`make
-cts`) runs, with func setup at -0.55 ns after the tree; global routing
-(`make groute`) has not finished yet, and detailed routing, fill, seal ring
-and GDS are still to come. Every open item stands in `signoff/pending` with
-its reason.
+The design is **not signed off**. The flow now runs from RTL to a sealed,
+filled GDS (synthesis, scan, floorplan, grid, placement, tree, global and
+detailed routing, a hold ECO, fill and seal ring), and the RTL is frozen
+(design plan, section RTL freeze). Setup is met in every mode once
+extracted. Hold is not: the spectra memory writes miss by 0.35 ns at the fast
+corner and 0.85 ns at the slow one, whose hold the ECO does not repair yet.
+Every open item stands in `signoff/pending` with its figure, and
+runs/first-route.rst records the run.
 
 ## Targets and results
 
@@ -23,19 +25,24 @@ its reason.
 | sustained rate | one fiber per 10,240 core cycles | 10,190 at LANES 4 and at LANES 10 | `signoff --only bench`, run test=workload; `make fiber-cycles` |
 | transform engine | at most 9,700 cycles a fiber | 8,394 cycles | tests/unit/run_fft.sh |
 | correlator lanes | 4 to 10, nearest 30,000 cells | LANES = 4 | first synthesis, runs/first-placement.rst |
-| cells | about 30,000 (60,000 ceiling) | 57,904 synthesized (about 54,100 logic cells), 68,542 placed | `make synth`, `make place` |
-| utilization | 52% | 49% (core 2,298 um, die 3,024 um) | `make place` |
-| setup, func, slow corner | 0 ns at 8.68 ns | -0.112 ns, TNS -0.12 ns (placed, ideal clocks) | `make place`, runs/placement-lanes4.rst |
-| hold, fast corner | 0 ns | -0.256 ns (placed, before hold repair) | `make place`, runs/placement-lanes4.rst |
-| northeast keep-out | empty square, 1/8 of the core | empty | `make check-floorplan` |
+| cells | about 30,000 (60,000 ceiling) | 57,870 synthesized (about 54,100 logic cells) | `make synth` |
+| utilization | 52% | 50.6% at the tree stage (core 2,268 um, die 2,993.76 um, 8.96 mm2) | `make cts`, runs/first-route.rst |
+| setup, slow corner, every mode | 0 ns at 8.68 ns | +0.503 ns (func, extracted, after the ECO) | `make timing STAGE_DB=5_3_eco` |
+| hold, fast corner | 0 ns | -0.348 ns, TNS -183 ns (spectra writes) | `make timing STAGE_DB=5_3_eco` |
+| hold, slow corner | 0 ns | -0.853 ns, TNS -432 ns (spectra writes; not repaired) | `make timing STAGE_DB=5_3_eco` |
+| detailed routing | no violation | 0 after routing and after the ECO | `make droute`, `make eco` |
+| antennas | none | 13 nets after the ECO | `make eco` |
+| northeast keep-out | empty square, 1/8 of the core | empty at placement | `make check-floorplan` |
 | pads | 83, six core pads a rail | 83, six a rail | `make check-floorplan` |
-| bench | every run passes | 11 of 11 | `signoff --only bench` |
+| bench | every run passes | 12 of 12 | `signoff --only bench` |
 | mutants | 85% and 70% caught | 87% (26 of 30), control 80% (16 of 20) | `signoff --only mutants` |
 | coverage | 90% lines and branches | 98.1% lines, 96.5% branches | `signoff --only coverage` |
-| IR drop, EM, DRC, LVS | 1.6%, 60% of DC limit, clean | not run | routing not reached |
+| IR drop | 1.6% in each case | not yet on the routed layout | `signoff`, `make capture-power` |
+| EM | 60% of the DC limit at 1.25 times | fails on the tree database in the capture case (Metal1 rails at the core ring, 1.75 times the bar) | `make em` on a development database |
+| DRC, LVS | clean | not yet on the routed layout | `signoff` |
 
-Figures come from the commit that carries this file. Runs are recorded in
-[runs/README.rst](runs/README.rst).
+Figures come from the commit that carries this file, with the runs named
+in runs/README.rst.
 
 ## Documents
 
@@ -53,10 +60,14 @@ The test command, run by CI through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/hopeite.toml --only lock,design,bench,coverage,mutants`
-(design rules, the eleven bench runs, coverage, mutants), synthesis and the flow
+(design rules, the twelve bench runs, coverage, mutants), synthesis and the flow
 through placement, `signoff --early` on the placed database in every mode,
 and the floorplan check with its rejection test.
 
+`make signoff` builds the chip to GDS (`make finish`) and its hand-off views
+(`make views`: netlist, abstract LEF, SDC, SPEF and Liberty at each corner),
+runs `signoff run signoff/hopeite.toml` in every mode at both corners, and
+beside it the project's own checks below; it fails if any of them fails.
 Other targets: `make unit` runs the unit benches of tests/unit against the
 reference model, `make model` the model's own checks, `make fiber-cycles`
 prints the cycle formula for 4 to 10 lanes.
@@ -66,20 +77,30 @@ prints the cycle formula for 4 to 10 lanes.
 Beside `signoff`, the project keeps these checks of its own, each seen to
 fail once on a bad input:
 
-- `make check-floorplan`: utilization, the empty northeast square, pad sides
-  and order, six core pads a rail, macro orientation, scan chains and the
-  routing layers on the placed database; `make test-check-floorplan` feeds
-  it a DEF with a rotated macro and a cell in the reserved square and
-  expects it to fail.
-- `make unit`: unit benches of every datapath unit against the reference
-  model.
-- `make model`: the model's own checks, and that the generated table and
-  test cases match their generators.
+- `make check-floorplan` (placed database, in CI) and `make check-layout`
+  (final database): utilization, the empty northeast square (cells, and
+  signal wires once routed), pad sides and order, six core pads a rail,
+  macro orientation, scan chains with any falling-edge flop at the head of
+  its chain, the clock trunk rule and width, and the signal layers.
+  `make test-check-floorplan` and `make test-check-layout` plant faults and
+  expect them to be caught.
+- `make scan-flush`: a 40 ns shift of 256 bits through each of the four
+  chains of the final netlist (Icarus), compared at the traced length.
+- `make reset-x`: a four-state Icarus run of the final netlist and of the
+  RTL in which no control output is X or Z from reset on. `make test-gate`
+  plants four faults in copies of the netlist.
+- `make capture-power`, `shift-power`, `bist-power`: signoff's own power and
+  ir checks on the bench's capture run (capture at 8.68 ns with a random
+  shift, so about half the flops toggle), through the variant
+  signoff/hopeite-capture.toml, at 40 ns shift and in BIST.
+- `make em`: every supply wire and via, in the higher of the functional and
+  capture cases and at 1.25 times its current, against 60% of the technology
+  LEF's DC limit, from signoff's current maps; `make test-em` shows it
+  rejecting a doctored map.
+- `make unit`, `make model`: unit benches against the reference model, and
+  the model's own checks.
 
-Not written yet: the scan shift simulation through the four chains, the
-four-state Icarus run of the outputs after reset, and the capture-case IR
-and electromigration checks. The chip is one flat level, so there is no
-timing across levels to check.
+The chip is one flat level, so there is no timing across levels to check.
 
 ## Tools
 
