@@ -27,4 +27,4 @@ run                 stage     WNS (ns) TNS (ns)  hold (ns) overflow DRC     area
 .. _clock-tree: clock-tree.rst
 .. _first-route: first-route.rst
 
-The placement picture of the latest run is ``place.png`` (``make picture``).
+The placement picture of the latest run is ``place.png`` (``make picture``), and the routed layout ``layout.png`` (``make picture-routed``).

@@ -210,6 +210,11 @@ def fill(region, name, tiles):
         for number, *corners in boxes:
             cell.shapes(stream.layer(number, 22)).insert(db.Box(*map(um, corners)))
         left = db.Region()
+        # The routed layers leave one polygon with millions of holes, which
+        # fill_region scans row by row (21 minutes for Metal2). Broken into
+        # pieces it takes one, and the tiles lost at the cuts go to the
+        # smaller tiles after.
+        region = region.break_polygons(200, 0)
         top.fill_region(region, cell.cell_index(), db.Box(0, 0, um(width), um(height)), db.Vector(um(step_x), 0),
                         db.Vector(0, um(step_y)), db.Point(*map(um, origin)), left, db.Vector(0, 0), None)
         count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())

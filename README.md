@@ -7,7 +7,7 @@ interferometer at the zero crossings of the auxiliary one, and reports the
 strain shift of 32 gauge segments per fiber on an 8-bit result port. The core
 runs at 115.2 MHz with twelve SRAM macros behind an 83-pad ring.
 
-![layout](runs/place.png)
+![layout](runs/layout.png)
 
 The design is **not signed off**. The flow now runs from RTL to a sealed,
 filled GDS (synthesis, scan, floorplan, grid, placement, tree, global and
