@@ -112,14 +112,58 @@ not been checked. The slow corner's hold is not repaired at all in this
 run, because the ECO loads one corner to keep the result clock's latency
 from mixing corners.
 
-Power grid
-----------
+Sign-off
+--------
 
-The capture-case runs on the tree database (tests/power) showed the Metal1
-rails over their current limit between the core ring and the first
-TopMetal1 strap, where the ring feeds the straps through the rails. That
-needs a change to the grid (rails not joined to the ring, or a strap beside
-it), which this run does not have.
+``signoff run signoff/hopeite.toml --record -j 8`` on the final database and
+GDS. Passing: lock, design, size, bench (12 runs), coverage, mutants,
+gatesim, structure, equiv, crossings, placement, macros, grid, power, ir,
+corners, constrained, exceptions and sdc. The misses, each in
+signoff/pending:
+
+- slack: setup -1.034 ns in func and bist at the slow corner (75 endpoints,
+  u_ref_0 A_DOUT into u_corr/u_load/ref_word_data), against +0.503 ns in the
+  flow's report, which uses nominal RC and no derate. Hold -0.254 ns slow,
+  -0.171 typical and -0.156 fast at macro inputs (u_tbuf_1 B_DIN, u_ref_0
+  A_DIN), and -0.283 ns at the res_valid output at the fast corner. Shift and
+  capture pass at every corner.
+- routing: 302 clock nets are open in sign-off's trace, with 561 Min_Area and
+  2 spacing markers on clock nets, although the router reported none. The
+  same 302 nets lack parasitics. The cause is not found yet. 61 nets above
+  Metal5 are the pad-to-bond-pad connections on TopMetal2.
+- antenna: 13 nets, worst adc_aux_core[10] (ratio 1,077 against 200).
+- clocks: clock-pin slew 389 ps against 150 ps on 4 register clock pins.
+- electrical: the SPI clock root drives 16 loads against 8, and the output
+  pads' slews and loads into 10 pF (now listed under [[timing.macro_pin]]).
+
+The layout check (``make check-layout``) passes every rule but the trunk
+rules: 3 of 442 trunk nets lost the double rule in global routing, and 136
+wire pieces on 112 trunk nets are narrower than twice the minimum width.
+The scan flush (4 chains of 1,963 flops) and the four-state reset run pass
+on the final netlist.
+
+Power, IR and EM
+----------------
+
+================ ======== ========== ============================
+case             power    IR drop    run
+================ ======== ========== ============================
+functional       see note within 1.6%  ``signoff``
+capture, 8.68 ns 287 mW   1.47%      ``make capture-power``
+shift, 40 ns     64 mW    0.33%      ``make shift-power``
+BIST             146 mW   0.98%      ``make bist-power``
+================ ======== ========== ============================
+
+The functional figures stand in the sign-off report; the ir check passes
+against 1.6%.
+
+``make em`` on the functional and capture current maps fails: 298 of
+871,538 supply wires and vias are over 60% of the DC limit at 1.25 times,
+all of them Metal1 rails between the core ring and the first TopMetal1
+strap, worst 1.694 times the bar (0.358 mA on a 0.44 um VDD rail at
+x = 343.5 to 349.7 um, y = 2,294.5 um, capture case). Every other layer is at
+most 0.525 of it. The ring feeds the straps through those rail ends, so the
+fix is in the grid (rails not joined to the ring, or a strap beside it).
 
 Stage times
 -----------

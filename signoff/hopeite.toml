@@ -154,3 +154,9 @@ scheme = "other"
 from = ["adc_main", "adc_aux", "spi_mosi"]
 modes = ["shift", "capture"]
 reason = "every register runs on core_clk in test mode and the tester changes these inputs only between shift and capture, within one core period and with no hold check"
+
+# output pads into the board's 10 pF
+[[timing.macro_pin]]
+name = ["u_pad_sw_sel_*/pad", "u_pad_sw_en/pad", "u_pad_irq/pad", "u_pad_res_data_*/pad", "u_pad_res_valid/pad",
+        "u_pad_res_clk/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
+reason = "the specification's board load of 10 pF lies above the pads' Liberty limits (0.7 to 2.6 pF, 1.2 ns), within their tables (to 10 to 30 pF)"

@@ -14,7 +14,10 @@ filled GDS (synthesis, scan, floorplan, grid, placement, tree, global and
 detailed routing, a hold ECO, fill and seal ring), and the RTL is frozen
 (design plan, section RTL freeze). Setup is met in every mode once
 extracted. Hold is not: the spectra memory writes miss by 0.35 ns at the fast
-corner and 0.85 ns at the slow one, whose hold the ECO does not repair yet.
+corner and 0.85 ns at the slow one in the flow's own report, and
+sign-off finds hold misses at the macro inputs and the result port at every
+corner, setup -1.03 ns on the reference read, 302 open clock nets and the
+Metal1 rails over their current limit in the capture case.
 Every open item stands in `signoff/pending` with its figure, and
 runs/first-route.rst records the run.
 
@@ -26,19 +29,21 @@ runs/first-route.rst records the run.
 | transform engine | at most 9,700 cycles a fiber | 8,394 cycles | tests/unit/run_fft.sh |
 | correlator lanes | 4 to 10, nearest 30,000 cells | LANES = 4 | first synthesis, runs/first-placement.rst |
 | cells | about 30,000 (60,000 ceiling) | 57,870 synthesized (about 54,100 logic cells) | `make synth` |
-| utilization | 52% | 50.6% at the tree stage (core 2,268 um, die 2,993.76 um, 8.96 mm2) | `make cts`, runs/first-route.rst |
-| setup, slow corner, every mode | 0 ns at 8.68 ns | +0.503 ns (func, extracted, after the ECO) | `make timing STAGE_DB=5_3_eco` |
-| hold, fast corner | 0 ns | -0.348 ns, TNS -183 ns (spectra writes) | `make timing STAGE_DB=5_3_eco` |
-| hold, slow corner | 0 ns | -0.853 ns, TNS -432 ns (spectra writes; not repaired) | `make timing STAGE_DB=5_3_eco` |
-| detailed routing | no violation | 0 after routing and after the ECO | `make droute`, `make eco` |
-| antennas | none | 13 nets after the ECO | `make eco` |
-| northeast keep-out | empty square, 1/8 of the core | empty at placement | `make check-floorplan` |
-| pads | 83, six core pads a rail | 83, six a rail | `make check-floorplan` |
+| utilization | 52% | 52.2% final (cells 1.146 mm2, macros 1.538 mm2, core 2,268 um, die 2,993.76 um, 8.96 mm2) | `make check-layout` |
+| setup, slow corner, every mode | 0 ns at 8.68 ns | -1.034 ns in func and bist (75 endpoints, reference read); shift and capture pass. The flow's own report, with nominal RC and no derate, reads +0.503 ns | `signoff` (slack); `make timing STAGE_DB=5_3_eco` |
+| hold, every corner | 0 ns | func and bist: -0.254 ns slow, -0.171 typical, -0.156 fast (macro inputs); result port -0.283 ns fast; shift and capture pass | `signoff` (slack) |
+| routing | no violation, no open | router: 0; signoff's trace: 302 clock nets open, 561 Min_Area and 2 spacing markers on clock nets | `signoff` (routing) |
+| antennas | none | 13 nets after the ECO (worst ratio 1,077 against 200) | `signoff` |
+| northeast keep-out | empty square, 1/8 of the core | no cell and no signal wire in the final layout | `make check-layout` |
+| clock trunks | twice minimum width | 3 of 442 trunk nets lost the rule in global routing; 136 narrower pieces on 112 trunk nets | `make check-layout` |
+| scan chains | four, balanced | 4 x 1,963 flops; a 256-bit flush through each passes on the final netlist | `make check-layout scan-flush` |
+| outputs after reset | never X or Z | none on the final netlist and the RTL | `make reset-x` |
+| pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout` |
 | bench | every run passes | 12 of 12 | `signoff --only bench` |
 | mutants | 85% and 70% caught | 87% (26 of 30), control 80% (16 of 20) | `signoff --only mutants` |
 | coverage | 90% lines and branches | 98.1% lines, 96.5% branches | `signoff --only coverage` |
-| IR drop | 1.6% in each case | not yet on the routed layout | `signoff`, `make capture-power` |
-| EM | 60% of the DC limit at 1.25 times | fails on the tree database in the capture case (Metal1 rails at the core ring, 1.75 times the bar) | `make em` on a development database |
+| IR drop | 1.6% in each case | functional: within 1.6% (signoff ir passes); capture 1.47% (287 mW); shift 0.33% (64 mW); BIST 0.98% (146 mW) | `signoff`, `make capture-power shift-power bist-power` |
+| EM | 60% of the DC limit at 1.25 times | worst 1.69 times the bar (capture case, Metal1 rails between the core ring and the first strap, 298 of 871,538 items); every other layer at most 0.53 | `make em` |
 | DRC, LVS | clean | not yet on the routed layout | `signoff` |
 
 Figures come from the commit that carries this file, with the runs named
