@@ -78,15 +78,20 @@ R2-4  a rising-edge scan flop directly ahead of a     serious   no falling-edge 
 Status of the covering tests
 ----------------------------
 
-All eleven bench runs pass on the RTL (``signoff run --only bench``), so the
-findings that a bench run covers (DR-1, DR-2, DR-4, DR-5, DR-6, DR-8, R2-1 and
-R2-2) hold on the design as built. The model's self-checks cover DR-1 to
-DR-4, DR-8 and DR-14 and pass (``make model``). DR-7 and DR-9 are held by
-``signoff --early`` and the floorplan check in CI. ``make fiber-cycles``
-measures 10,190 core cycles a fiber at LANES 4 and at LANES 10 (DR-14).
+All twelve bench runs pass on the RTL and on the synthesized and final
+netlists (``signoff``, bench and gatesim), so the findings that a bench run
+covers (DR-1, DR-2, DR-4, DR-5, DR-6, DR-8, R2-1 and R2-2) hold on the design
+as built. The model's self-checks cover DR-1 to DR-4, DR-8 and DR-14 and pass
+(``make model``). DR-7 and DR-9 are held by ``signoff --early`` and the
+floorplan check in CI, and DR-9 by the layout check on the final database.
+``make fiber-cycles`` measures 10,190 core cycles a fiber at LANES 4 and at
+LANES 10 (DR-14). R2-4 holds: the layout check finds no falling-edge scan
+flop. DR-11 holds for IR: the capture case drops 1.47% at 287 mW against
+1.6% (``make capture-power``).
 
-Still open: DR-10 and DR-12 rest on the placed timing of the reference read,
-which misses by 0.112 ns at placement (runs, placement at LANES 4), and the
-hold delay on the macro inputs is not built until the tree exists. DR-11,
-DR-13, R2-3 and R2-4 need the routed layout, the capture-case current map or
-the final scan stitching, which the flow does not reach yet.
+Still open, from the first full run to GDS (runs, first full run to GDS):
+DR-10 and DR-12, because the reference read misses setup by 1.03 ns at the
+slow corner in sign-off and the macro inputs miss hold by up to 0.25 ns;
+DR-13, because res_valid misses output hold by 0.28 ns at the fast corner;
+R2-3 and the EM half of DR-11, because the Metal1 rail ends at the core ring
+carry 1.69 times their bar in the capture case (``make em``).

@@ -148,7 +148,7 @@ Power, IR and EM
 ================ ======== ========== ============================
 case             power    IR drop    run
 ================ ======== ========== ============================
-functional       see note within 1.6%  ``signoff``
+functional       below    below 1.6% ``signoff``
 capture, 8.68 ns 287 mW   1.47%      ``make capture-power``
 shift, 40 ns     64 mW    0.33%      ``make shift-power``
 BIST             146 mW   0.98%      ``make bist-power``
