@@ -87,14 +87,15 @@ droute: groute
 	  --outputs $(FLOW_DIR)/5_2_route.odb $(UNMATCHED) -- \
 	  $(OPENROAD) flow/scripts/droute.tcl
 
-# hold at the fast corner, in sessions of its own: extraction, then repair
-# and routing. A second pass with ECO_CORNER=slow, ECO_IN=5_3_eco would
-# repair the slow corner's hold.
+# hold at the fast corner and then at the slow one, each corner in sessions
+# of its own: extraction, then repair and routing
+ECO_PASS = ECO_STEP=extract $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=repair $(OPENROAD) flow/scripts/eco.tcl
 eco: droute
-	@ECO_CORNER=fast ECO_IN=5_2_route ECO_OUT=5_3_eco $(STAGE) eco --log $(FLOW_DIR)/logs/5_3_eco.log \
+	@$(STAGE) eco --log $(FLOW_DIR)/logs/5_3_eco.log \
 	  --inputs $(FLOW_DIR)/5_2_route.odb flow/scripts/eco.tcl $(SDC_FILES) \
 	  --outputs $(FLOW_DIR)/5_3_eco.odb $(UNMATCHED) -- \
-	  bash -c 'ECO_STEP=extract $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=repair $(OPENROAD) flow/scripts/eco.tcl'
+	  bash -c 'set -e; export ECO_CORNER=fast ECO_IN=5_2_route ECO_OUT=5_3_hold_fast; $(ECO_PASS); \
+	    export ECO_CORNER=slow ECO_IN=5_3_hold_fast ECO_OUT=5_3_eco; $(ECO_PASS)'
 	@$(MAKE) --no-print-directory timing STAGE_DB=5_3_eco
 
 # final database, netlist and DEF, then the GDS with seal ring and fill

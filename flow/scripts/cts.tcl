@@ -33,6 +33,51 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
+# Fanout
+# The builder left the SPI tree's root buffer with 16 loads in the first run
+# to GDS (sign-off electrical: clkbuf_0_u_core/spi_clk_int, 16 against 8).
+# Any tree net with more than eight loads has them split by position into
+# groups of at most eight, each behind a buffer of its own at its centre.
+set split_nets 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName] $x $y]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -real -index 2 $loads]
+  set dbu_here [$block getDbUnitsPerMicron]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member inst pin x y
+      lappend pins [get_pins [$inst getName]/$pin]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set location [list [expr {double($sum_x) / $count / $dbu_here}] [expr {double($sum_y) / $count / $dbu_here}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+      -buffer_name clksplit_${split_nets}_$group -net_name clknet_split_${split_nets}_$group
+  }
+  puts "[$net getName]: [llength $loads] loads split into $groups groups"
+  incr split_nets
+}
+puts "Tree nets split for fanout: $split_nets"
+
 # Nets one level above the leaves: every load is a leaf buffer of the
 # register tree, and there is room for one more load under the fanout limit
 proc is_leaf_buffer {inst} {

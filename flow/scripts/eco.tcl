@@ -62,10 +62,71 @@ for {set count 0} {$count < 6 && [scan_enable_hold] < 0.1} {incr count} {
 }
 puts [format "scan_en hold %.3f ns after %d delay cells" [scan_enable_hold] $count]
 
-# At the fast corner the other misses after the tree were at the result
-# port, where the forwarded res_clk's path through its mux and pad is the
-# longer one. At the slow corner they are the memory inputs.
-repair_timing -hold -hold_margin 0.05 -verbose
+# Result ports
+# The forwarded res_clk leaves through its own pad into the board's 10 pF,
+# and its rising edge is about 0.5 ns slower there than a falling result
+# bit, so the result outputs miss hold at the fast corner. repair_timing
+# does not take these port endpoints, so delay cells go in ahead of each
+# result pad, as for scan_en, until the port has 0.1 ns of hold.
+proc port_slack {port kind} {
+  set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $kind] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+proc port_hold {port} {
+  return [port_slack $port min]
+}
+set delay_cells 0
+foreach port [get_ports {res_valid res_data[*]}] {
+  set name [get_full_name $port]
+  set pad ""
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[string match sg13g2_IOPadOut* [[[$iterm getInst] getMaster] getName]]} {
+      set pad [[$iterm getInst] getName]
+    }
+  }
+  if {$pad eq ""} {
+    error "no output pad on $name"
+  }
+  set input [get_pins $pad/c2p]
+  lassign [[[$block findInst $pad] findITerm c2p] getAvgXY] - pin_x pin_y
+  set pin_location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  set tag [regsub -all {[^A-Za-z0-9]} $name _]
+  # each cell keeps 1 ns of the port's setup slack
+  for {set count 0} {$count < 4 && [port_hold $name] < 0.1 && [port_slack $name max] > 1.0} {incr count} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $input \
+      -location $pin_location -buffer_name result_hold_${tag}_$count -net_name result_hold_${tag}_net_$count
+    incr delay_cells
+  }
+  puts [format "%s hold %.3f ns after %d delay cells" $name [port_hold $name] $count]
+}
+puts "result ports: $delay_cells delay cells"
+
+# The other misses are at the memory inputs, where the macros' hold times
+# (about 0.4 ns fast, 1 ns slow) exceed the registers' clock-to-output
+# The margin covers sign-off's RC corners, which scale the extracted
+# capacitance by 0.88 and 1.12
+repair_timing -hold -hold_margin 0.1 -verbose
+
+# Only new cells are legalized. Every cell that was there before, with its
+# master unchanged, is locked meanwhile, so that no clock buffer moves and
+# no clock net loses its wires: in an ECO that let detailed_placement move
+# existing cells, the incremental route left 302 clock nets with a
+# dangling segment on their trunk rule (sign-off's trace found them open).
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [lindex [dict get $locations $name] 1] eq [[$inst getMaster] getName]} {
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
+puts "ECO: [llength $held] cells held in place"
 detailed_placement
 check_placement -verbose
 
@@ -89,12 +150,26 @@ foreach net [dict values $touched] {
 }
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route \
-  -output_drc $flow_dir/reports/${output}_drc.rpt \
-  -verbose 1
+set route_args [list -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the rerouted nets, two rounds at most, as after detailed
+# routing
+for {set round 1} {$round <= 2} {incr round} {
+  if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+    break
+  }
+  detailed_route {*}$route_args
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_antennas -report_file $flow_dir/reports/${output}_antennas.rpt
+
+# the held cells are free again; the antenna rounds above placed diodes
+# around them
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 write_db $flow_dir/$output.odb

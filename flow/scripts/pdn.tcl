@@ -25,7 +25,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.0 \
   -connect_to_pads
-add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# The Metal1 rails end at the core's edge and take their current only from
+# the TopMetal1 straps. Joined to the ring, each rail end between the ring
+# and the first strap ran in parallel with them and carried 1.7 times its
+# EM limit (the first run to GDS, make em).
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}

@@ -45,8 +45,11 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 detailed_placement
 check_placement -verbose
+# This route gets 30 iterations a round: with 10, the first run to GDS kept
+# one overflow here, a Metal2 jog at the upper right corner of u_ref_1 on a
+# trunk net, after three rounds that took the trunk rule off three nets.
 global_route -congestion_report_file $flow_dir/reports/5_1_grt_congestion.rpt \
-  -congestion_iterations 10 -allow_congestion -verbose
+  -congestion_iterations 30 -allow_congestion -verbose
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing
