@@ -25,6 +25,7 @@ set_propagated_clock [all_clocks]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $flow_dir/${output}_$corner.spef
 if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef $spef
   exit
@@ -104,11 +105,33 @@ foreach port [get_ports {res_valid res_data[*]}] {
 }
 puts "result ports: $delay_cells delay cells"
 
+# Slew and load
+# Sign-off found 195 pins over their slew limit and 81 over their load at
+# the slow corner after the first ECO (long routed nets on reset and BIST
+# fanout trees, 0.4 pF on a buf_1). The margins cover the slow corner's
+# 1.12 times the extracted capacitance.
+if {$corner eq "slow"} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+}
+
+# Setup
+# Until the flow read its extraction back from SPEF, its own reports
+# showed setup met, and the memory read paths reached sign-off 1 ns short
+# (u_ref_0 to the correlator's loader: 6.7 ns in the macro, then a 450 um
+# net on an a22oi_1). The margin stands in for the slow corner's 1.12 times
+# the extracted capacitance.
+if {$corner eq "slow"} {
+  repair_timing -setup -setup_margin 0.2 -skip_pin_swap -verbose
+}
+
 # The other misses are at the memory inputs, where the macros' hold times
 # (about 0.4 ns fast, 1 ns slow) exceed the registers' clock-to-output
 # The margin covers sign-off's RC corners, which scale the extracted
 # capacitance by 0.88 and 1.12
 repair_timing -hold -hold_margin 0.1 -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Only new cells are legalized. Every cell that was there before, with its
 # master unchanged, is locked meanwhile, so that no clock buffer moves and
