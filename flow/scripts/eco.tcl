@@ -120,7 +120,12 @@ if {$corner eq "slow"} {
 # (u_ref_0 to the correlator's loader: 6.7 ns in the macro, then a 450 um
 # net on an a22oi_1). The margin stands in for the slow corner's 1.12 times
 # the extracted capacitance.
+# The flow's own bound of one core period on scan_en and test_mode is left
+# out of this repair: it made 1,900 scan-enable pins the worst endpoints,
+# while sign-off times both per mode (shift at 40 ns, capture and operation
+# with them held by case analysis).
 if {$corner eq "slow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 0.2 -skip_pin_swap -verbose
 }
 

@@ -224,6 +224,39 @@ def fill(region, name, tiles):
     return area
 
 
+def clear_intruders(numbers, name, forbidden, spacing=None):
+    """Delete every fill tile on these layers that overlaps a keep-out or, sized by spacing, a drawn shape."""
+    # a store of its own each time, since the layout has changed since the last
+    deep = db.DeepShapeStore()
+    deep.threads = 4
+    tiles = db.Region()
+    for number in numbers:
+        tiles += db.Region(top.begin_shapes_rec(stream.layer(number, 22)), deep)
+    bad = tiles.overlapping(forbidden)
+    if spacing is not None:
+        for number in numbers:
+            layer = stream.find_layer(number, 0)
+            if layer is not None:
+                shapes = top.begin_shapes_rec(layer)
+                shapes.unselect_cells(list(big_cells))
+                bad += tiles.overlapping(db.Region(shapes, deep).sized(um(spacing)))
+    bad.merge()
+    fill_cells = {cell.cell_index() for cell in stream.each_cell() if cell.name.startswith(f"{name}_FILL_")}
+    removed = 0
+    for polygon in bad.each():
+        box = polygon.bbox()
+        for instance in [one for one in top.each_overlapping_inst(box) if one.cell_index in fill_cells]:
+            if instance.is_regular_array():
+                instance.explode()
+        doomed = [one for one in top.each_overlapping_inst(box)
+                  if one.cell_index in fill_cells and not (one.bbox() & box).empty() and (one.bbox() & box).area() > 0]
+        for instance in doomed:
+            instance.delete()
+            removed += 1
+    step(f"{name} fill: {bad.count()} tiles overlapped drawn shapes or keep-outs, {removed} removed")
+    return removed
+
+
 # Rows, for the Metal1 fill between the rails
 rows = sorted({int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)})
 if len(rows) < 2:
@@ -232,6 +265,7 @@ row_height = (rows[1] - rows[0]) / def_units
 row_origin = rows[0] / def_units
 
 die_area = die_box.area() * dbu * dbu
+outside = db.Region(die_box).sized(um(10.0)) - base
 if not args.no_fill:
     # Metal1 to Metal5
     # Tiles of 3.4 um (3.2 um on Metal3 to Metal5, which the memories and the
@@ -248,12 +282,18 @@ if not args.no_fill:
         if number == 8:
             tiles.insert(1, between_rails)
         area = fill(room, name, tiles)
+        # The later, smaller tiles go into what fill_region reports as left
+        # over, and in the first run to GDS 1,243 of them sat on power vias
+        # and wires (21 shorts at sign-off's LVS). Each tile is checked
+        # against the keep-out again here.
+        clear_intruders([number], name, big_keepout([number], 1.0) + outside, 0.45)
         step(f"{name} fill {100 * area / die_area:.1f}% of the die")
 
     # TopMetal1 and TopMetal2
     for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
         room = base - drawn(number).sized(um(3.1)) - big_keepout([number], 5.0)
         area = fill(room, name, [square(10.0, [(number, 7.0)]), square(8.0, [(number, 5.0)])])
+        clear_intruders([number], name, big_keepout([number], 5.0) + outside, 3.1)
         step(f"{name} fill {100 * area / die_area:.1f}% of the die")
 
     # Activ and GatPoly fill
@@ -263,6 +303,7 @@ if not args.no_fill:
     # needs 15% GatPoly and the room outside the cells is small.
     room = base - cell_outlines.sized(um(2.0))
     area = fill(room, "Activ", [square(5.0, [(1, 3.4), (5, 3.76)]), square(2.6, [(1, 1.4), (5, 1.76)])])
+    clear_intruders([1, 5], "Activ", cell_outlines.sized(um(2.0)) + outside)
     step(f"Activ fill {100 * area / die_area:.1f}% of the die")
 
 # Output
