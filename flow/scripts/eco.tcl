@@ -177,6 +177,20 @@ foreach net [dict values $touched] {
   odb::dbWire_destroy [$net getWire]
 }
 puts "ECO: [dict size $touched] nets to route again"
+
+# Trunks
+# A detailed route on a database that already holds the trunks' wires
+# writes 302 of the 442 back with a lost segment at a tapered pin, and the
+# next pass then stops on DRT-0206. Taken up, they are routed again in full
+# from their guides, which came out clean.
+set trunk_wires 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk_wires
+  }
+}
+puts "ECO: $trunk_wires trunk nets routed again"
 global_route -end_incremental
 set route_args [list -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1]
 detailed_route {*}$route_args

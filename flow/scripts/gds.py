@@ -276,11 +276,18 @@ if not args.no_fill:
     rail_gap = (0.69, row_height - 0.69)
     between_rails = ((2.3, row_height), (2.3, rail_gap[1] - rail_gap[0]), (0.0, row_origin + rail_gap[0]),
                      [(8, 0.25, 0.0, 2.05, rail_gap[1] - rail_gap[0])])
-    for name, number, first in [("Metal1", 8, 3.4), ("Metal2", 10, 3.4), ("Metal3", 30, 3.2), ("Metal4", 50, 3.2), ("Metal5", 67, 3.2)]:
+    # Metal2 to Metal4 take larger first tiles and then strips along their
+    # routing direction, which fit between the wires: with the same tiles as
+    # Metal5, Metal2 reached 31% over the die against the deck's 35%.
+    for name, number, first in [("Metal1", 8, 3.4), ("Metal2", 10, 4.0), ("Metal3", 30, 3.8), ("Metal4", 50, 3.8), ("Metal5", 67, 3.2)]:
         room = base - drawn(number).sized(um(0.45)) - big_keepout([number], 1.0)
         tiles = [square(4.6, [(number, first)]), square(2.2, [(number, 1.7)]), square(1.5, [(number, 1.0)])]
         if number == 8:
             tiles.insert(1, between_rails)
+        if number in (10, 50):
+            tiles.insert(2, ((1.3, 4.3), (1.3, 4.3), (0.0, 0.0), [(number, 0.25, 0.15, 1.05, 4.15)]))
+        if number == 30:
+            tiles.insert(2, ((4.3, 1.3), (4.3, 1.3), (0.0, 0.0), [(number, 0.15, 0.25, 4.15, 1.05)]))
         area = fill(room, name, tiles)
         # The later, smaller tiles go into what fill_region reports as left
         # over, and in the first run to GDS 1,243 of them sat on power vias
