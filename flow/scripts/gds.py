@@ -220,7 +220,14 @@ def fill(region, name, tiles):
         count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
         number, x0, y0, x1, y1 = boxes[0]
         area += count * (x1 - x0) * (y1 - y0)
-        region = left
+        # What fill_region leaves over can reach under the tiles just placed
+        # (2,200 fill-to-fill spacing and 300 fill width markers in the first
+        # run), so the next tiles keep the fill spacing from these.
+        placed = db.Region()
+        for instance in top.each_inst():
+            if instance.cell_index == cell.cell_index():
+                placed += db.Region(instance.bbox())
+        region = left - placed.sized(um(0.42))
     return area
 
 
@@ -285,9 +292,9 @@ if not args.no_fill:
         if number == 8:
             tiles.insert(1, between_rails)
         if number in (10, 50):
-            tiles.insert(2, ((1.3, 4.3), (1.3, 4.3), (0.0, 0.0), [(number, 0.25, 0.15, 1.05, 4.15)]))
+            tiles.insert(2, ((1.5, 4.6), (1.5, 4.6), (0.0, 0.0), [(number, 0.25, 0.3, 1.25, 4.3)]))
         if number == 30:
-            tiles.insert(2, ((4.3, 1.3), (4.3, 1.3), (0.0, 0.0), [(number, 0.15, 0.25, 4.15, 1.05)]))
+            tiles.insert(2, ((4.6, 1.5), (4.6, 1.5), (0.0, 0.0), [(number, 0.3, 0.25, 4.3, 1.25)]))
         area = fill(room, name, tiles)
         # The later, smaller tiles go into what fill_region reports as left
         # over, and in the first run to GDS 1,243 of them sat on power vias
