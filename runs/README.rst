@@ -20,11 +20,13 @@ run                 stage     WNS (ns) TNS (ns)  hold (ns) overflow DRC     area
 `first-route`_      groute    -0.421   -3.92     -0.414    1        not run 1.14 cells, 1.54 macros
 `first-route`_      droute    +0.503   0         -0.357    0        0 (DRT) 1.14 cells, 1.54 macros
 `first-route`_      hold ECO  +0.503   0         -0.348    0        0 (DRT) 1.14 cells, 1.54 macros
+`second-route`_     groute    -0.544   -7.65     -0.355    0        not run 1.14 cells, 1.54 macros
 =================== ========= ======== ========= ========= ======== ======= ===================
 
 .. _first-placement: first-placement.rst
 .. _placement-lanes4: placement-lanes4.rst
 .. _clock-tree: clock-tree.rst
 .. _first-route: first-route.rst
+.. _second-route: second-route.rst
 
 The placement picture of the latest run is ``place.png`` (``make picture``), and the routed layout ``layout.png`` (``make picture-routed``).

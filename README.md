@@ -9,17 +9,16 @@ runs at 115.2 MHz with twelve SRAM macros behind an 83-pad ring.
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The flow now runs from RTL to a sealed,
+The design is **not signed off**. The flow runs from RTL to a sealed,
 filled GDS (synthesis, scan, floorplan, grid, placement, tree, global and
 detailed routing, a hold ECO, fill and seal ring), and the RTL is frozen
-(design plan, section RTL freeze). Setup is met in every mode once
-extracted. Hold is not: the spectra memory writes miss by 0.35 ns at the fast
-corner and 0.85 ns at the slow one in the flow's own report, and
-sign-off finds hold misses at the macro inputs and the result port at every
-corner, setup -1.03 ns on the reference read, 302 open clock nets and the
-Metal1 rails over their current limit in the capture case.
-Every open item stands in `signoff/pending` with its figure, and
-runs/first-route.rst records the run.
+(design plan, section RTL freeze). The first run's sign-off found setup
+-1.03 ns on the reference read, hold misses at the macro inputs and the
+result port, 302 broken trunk nets (opens at routing and LVS), 21 LVS shorts
+and 4,334 DRC markers from the fill, and the Metal1 rails over their EM
+limit. The causes are found and the fixes are in the flow (runs/second-route.rst),
+but the run with them has reached only detailed routing, so the figures
+below are the first run's. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -44,7 +43,7 @@ runs/first-route.rst records the run.
 | coverage | 90% lines and branches | 98.1% lines, 96.5% branches | `signoff --only coverage` |
 | IR drop | 1.6% in each case | functional: within 1.6% (signoff ir passes); capture 1.47% (287 mW); shift 0.33% (64 mW); BIST 0.98% (146 mW) | `signoff`, `make capture-power shift-power bist-power` |
 | EM | 60% of the DC limit at 1.25 times | worst 1.69 times the bar (capture case, Metal1 rails between the core ring and the first strap, 298 of 871,538 items); every other layer at most 0.53 | `make em` |
-| DRC, LVS | clean | not yet on the routed layout | `signoff` |
+| DRC, LVS | clean | first run: DRC 4,334 markers (3,750 fill, 560 minimum area on broken trunks, 22 density); LVS 302 opens, 21 shorts | `signoff --only drc,lvs` on the first run |
 
 Figures come from the commit that carries this file, with the runs named
 in runs/README.rst.
