@@ -574,7 +574,11 @@ comes nearest. The correlator was reworked after that count (registered ring
 selects, a single spectrum buffer), which is why LANES 4 now gives about
 as many cells as LANES 8 did then. At LANES 4 synthesis gives 57,904 cells in all, about 54,100
 logic cells once buffers, ties, pads and macros are set aside, against the
-specification's ceiling of 60,000:
+specification's ceiling of 60,000. The planned size of the chip is
+therefore about 58,000 synthesized cells at LANES 4, not 30,000. That is the
+corrected size in Hopeite-OFDR architecture, section Corrections after the
+first full pass,
+and the function stays as it is:
 
 ============ ======================
 unit         cells after synthesis

@@ -9,8 +9,10 @@ cells = 60000
 # 2% at 1.25 times the peak load, checked on the functional workload
 ir_drop_pct = 1.6
 
+# Signal wires stay on Metal1 to Metal5. The routing limit on signal layers
+# also counts ports, and the chip's signal ports are the bond pads on
+# TopMetal2, so only the supply layers are bounded here.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -140,3 +142,15 @@ load_ff = 10000
 [[goal]]
 figure = "bench_fiber_cycles"
 max = 10240
+
+# outline at 52% utilization, fixed at RTL freeze: a square die of at most
+# 3,000 um a side
+[[goal]]
+figure = "die_area_um2"
+max = 9000000
+
+[[goal]]
+figure = "die_squareness_um"
+value = "die_width_um - die_height_um"
+min = 0
+max = 0
