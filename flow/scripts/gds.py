@@ -195,9 +195,9 @@ def big_keepout(numbers, margin):
 
 
 def square(pitch, shapes):
-    """A pitch x pitch tile on the die's origin, each (layer, size) square centred in it."""
+    """A pitch x pitch tile, each (layer, size) square centred in it, with its grid set in each piece of room."""
     boxes = [(number, (pitch - size) / 2, (pitch - size) / 2, (pitch + size) / 2, (pitch + size) / 2) for number, size in shapes]
-    return (pitch, pitch), (pitch, pitch), (0.0, 0.0), boxes
+    return (pitch, pitch), (pitch, pitch), None, boxes
 
 
 def fill(region, name, tiles):
@@ -210,13 +210,26 @@ def fill(region, name, tiles):
         for number, *corners in boxes:
             cell.shapes(stream.layer(number, 22)).insert(db.Box(*map(um, corners)))
         left = db.Region()
+        untouched = db.Region()
         # The routed layers leave one polygon with millions of holes, which
         # fill_region scans row by row (21 minutes for Metal2). Broken into
         # pieces it takes one, and the tiles lost at the cuts go to the
         # smaller tiles after.
         region = region.break_polygons(200, 0)
+        # fill_region returns the pieces that took no tile at all apart from
+        # the rest of those that took some. Until the fifth run they were
+        # dropped, so the smaller tiles never reached the routed streets:
+        # Metal2 there came to 11 to 15%, and ten 800 um windows stayed under
+        # the deck's 25%.
+        # A grid on the die's origin left most of the room between the
+        # routed wires empty: on a 200 um square of the routed streets it
+        # filled 10% of Metal2, against 20% with the grid set in each piece.
+        # Tiles of neighbouring pieces can then come closer than the fill
+        # spacing, and clear_intruders drops the later of such a pair.
+        start = None if origin is None else db.Point(*map(um, origin))
         top.fill_region(region, cell.cell_index(), db.Box(0, 0, um(width), um(height)), db.Vector(um(step_x), 0),
-                        db.Vector(0, um(step_y)), db.Point(*map(um, origin)), left, db.Vector(0, 0), None)
+                        db.Vector(0, um(step_y)), start, left, db.Vector(0, 0), untouched)
+        left += untouched
         count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
         number, x0, y0, x1, y1 = boxes[0]
         area += count * (x1 - x0) * (y1 - y0)
@@ -331,9 +344,9 @@ if not args.no_fill:
         if number == 8:
             tiles.insert(1, between_rails)
         if number in (10, 50):
-            tiles.insert(2, ((1.5, 4.6), (1.5, 4.6), (0.0, 0.0), [(number, 0.25, 0.3, 1.25, 4.3)]))
+            tiles.insert(2, ((1.5, 4.6), (1.5, 4.6), None, [(number, 0.25, 0.3, 1.25, 4.3)]))
         if number == 30:
-            tiles.insert(2, ((4.6, 1.5), (4.6, 1.5), (0.0, 0.0), [(number, 0.3, 0.25, 4.3, 1.25)]))
+            tiles.insert(2, ((4.6, 1.5), (4.6, 1.5), None, [(number, 0.3, 0.25, 4.3, 1.25)]))
         area = fill(room, name, tiles)
         # The later, smaller tiles go into what fill_region reports as left
         # over, and in the first run to GDS 1,243 of them sat on power vias
