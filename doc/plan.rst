@@ -47,6 +47,29 @@ Each SRAM wrapper has its own ``clock_gate`` (kit integrated clock gate,
 instance ``u_cell``, test enable tied to test_mode), used to stop the macro
 clock around a change of its BIST enable.
 
+Clock tree
+~~~~~~~~~~
+
+The clock nets from each pad, and from res_div, down to the nets that feed
+the leaf buffers are the trunks. They carry the non-default rule
+``clock_trunk``, twice the minimum width and spacing.
+
+Where a trunk steps down onto a pin, the detailed router narrows it to the
+default width. Most clock pins are narrower than the rule anyway (0.16 to
+0.37 um across on Metal1, against 0.40 um on Metal2). The narrow part stays
+inside a box drawn three routing pitches around the pin's access points and
+rounded out to the next routing grid line, and the router lets a segment run
+one grid step past the box before it splits it. With pitches and grid steps
+of at most 0.48 um, a taper can therefore reach 1.44 + 0.48 + 0.48 = 2.4 um
+beyond the pin. A trunk piece at the default width is allowed only with its
+centre line within 2.4 um of the bounding box of a pin of its net, and every
+other trunk piece must be at least twice the minimum width.
+
+For example, in the fifth run's final database the trunks that carry the
+rule have 2,063 narrow pieces, 2,060 on Metal2 and 3 on Metal3 at the clock
+pads. Each is such a taper, and none reaches more than 2.08 um beyond its
+pin.
+
 Resets
 ------
 

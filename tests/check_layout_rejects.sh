@@ -6,7 +6,7 @@ database=${1:-build/flow/6_final.odb}
 check_script=${CHECK_SCRIPT:-flow/scripts/check_floorplan.tcl}
 work=${FLOW_DIR:-build/flow}/check_layout_rejects
 mkdir -p "$work"
-rm -f "$work/bad.odb" "$work/planted.txt" "$work/grt.log"
+rm -f "$work/bad.odb" "$work/planted.txt" "$work/allowed.txt" "$work/grt.log"
 
 cat > "$work/plant.tcl" <<'TCL'
 read_db $::env(GOOD_DB)
@@ -50,8 +50,10 @@ set y [expr {([$core yMin] + [$core yMax]) / 2}]
 add_path $net [$tech findLayer TopMetal1] $x $y [expr {$x + 50000}] $y
 puts $planted "signal_layers [$net getName]"
 
-# Three trunk nets: one loses the rule, one is named in a GRT-0273 line, and
-# one gets a Metal2 wire at the minimum width
+# Trunk nets: one loses the rule, one is named in a GRT-0273 line, one gets
+# a Metal2 wire at the minimum width east of its driver, and one a taper one
+# Metal2 pitch longer than the 2.4 um allowed. The last keeps a taper of
+# exactly 2.4 um, which must pass.
 set trunks {}
 foreach net [$block getNets] {
   set ndr [$net getNonDefaultRule]
@@ -59,16 +61,28 @@ foreach net [$block getNets] {
     lappend trunks $net
   }
 }
-lassign [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks] stripped dropped narrow
+lassign [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunks] stripped dropped narrow beyond within
 $stripped setNonDefaultRule NULL
 puts $planted "trunk_rule [$stripped getName]"
 set log [open $work/grt.log w]
 puts $log "\[WARNING GRT-0273\] Disabled NDR (to reduce congestion) for net: [$dropped getName]"
 close $log
 puts $planted "trunk_rule [$dropped getName]"
-lassign [[[$narrow getFirstOutput] getInst] getLocation] x y
-add_path $narrow [$tech findLayer Metal2] $x $y [expr {$x + 10000}] $y
+set box [[[$narrow getFirstOutput] getInst] getBBox]
+add_path $narrow [$tech findLayer Metal2] [$box xMax] [$box yMin] [expr {[$box xMax] + 10000}] [$box yMin]
 puts $planted "trunk_width [$narrow getName]"
+
+proc taper_from_driver {net length} {
+  set box [[$net getFirstOutput] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  add_path $net [$::tech findLayer Metal2] $x [$box yMax] $x [expr {[$box yMax] + $length}]
+}
+taper_from_driver $beyond 2880
+puts $planted "trunk_width [$beyond getName]"
+taper_from_driver $within 2400
+set allowed [open $work/allowed.txt w]
+puts $allowed "trunk_width [$within getName]"
+close $allowed
 
 # No core supply pad at vdd_n1
 odb::dbInst_destroy [$block findInst u_pad_vdd_n1]
@@ -110,7 +124,7 @@ GOOD_DB=$database WORK=$work openroad -exit -no_init -no_splash -threads 2 "$wor
   tail -5 "$work/plant.log"
   exit 1
 }
-if [ ! -s "$work/bad.odb" ] || [ "$(wc -l < "$work/planted.txt")" -ne 7 ]; then
+if [ ! -s "$work/bad.odb" ] || [ "$(wc -l < "$work/planted.txt")" -ne 8 ] || [ ! -s "$work/allowed.txt" ]; then
   echo "could not plant the faults"
   exit 1
 fi
@@ -133,6 +147,12 @@ while read -r rule name; do
     missed=1
   fi
 done < "$work/planted.txt"
+while read -r rule name; do
+  if grep -E "^(FAIL|list) +$rule " "$work/check.log" | grep -qwF "$name"; then
+    echo "layout check reported a taper within the allowed length: $rule $name"
+    missed=1
+  fi
+done < "$work/allowed.txt"
 if [ $missed -ne 0 ]; then
   grep "^FAIL\|Error" "$work/check.log"
   exit 1

@@ -448,13 +448,18 @@ proc routed_rule {name ok detail} {
   }
 }
 
-# The detailed router tapers a trunk to the default width close to each pin
-# it reaches, so a narrow piece within four pitches of a pin of its net passes
-proc near_pin {pin_boxes layer x1 y1 x2 y2} {
-  set halo [expr {4 * [$layer getPitch]}]
+# Trunk taper at pins
+# The detailed router draws a trunk at the default width inside a box of three
+# pitches around a pin's access points, rounded out to the routing grid, and
+# lets a segment run one grid step past that box. A narrow piece passes only
+# when its centre line stays within 2.4 um of the bounding box of a pin of
+# its net.
+set taper_reach [expr {round(2.4 * $dbu)}]
+proc in_taper {pin_boxes x1 y1 x2 y2} {
   foreach box $pin_boxes {
     lassign $box pin_x1 pin_y1 pin_x2 pin_y2
-    if {$x1 >= $pin_x1 - $halo && $y1 >= $pin_y1 - $halo && $x2 <= $pin_x2 + $halo && $y2 <= $pin_y2 + $halo} {
+    if {$x1 >= $pin_x1 - $::taper_reach && $y1 >= $pin_y1 - $::taper_reach
+        && $x2 <= $pin_x2 + $::taper_reach && $y2 <= $pin_y2 + $::taper_reach} {
       return 1
     }
   }
@@ -491,8 +496,11 @@ foreach net $signal_nets {
     if {[$layer getRoutingLevel] > $top_signal_level} {
       set high [$layer getName]
     }
-    if {$is_trunk && $kind eq "wire" && $width < 2 * [$layer getMinWidth] && ![near_pin $pin_boxes $layer $x1 $y1 $x2 $y2]} {
-      incr narrow
+    if {$is_trunk && $kind eq "wire" && $width < 2 * [$layer getMinWidth]} {
+      set half [expr {$width / 2}]
+      if {![in_taper $pin_boxes [expr {$x1 + $half}] [expr {$y1 + $half}] [expr {$x2 - $half}] [expr {$y2 - $half}]]} {
+        incr narrow
+      }
     }
   }
   if {$in_square} {
@@ -542,7 +550,7 @@ if {[file readable $grt_log]} {
 routed_rule trunk_rule [expr {[llength $trunks] > 0 && [llength $without_rule] == 0 && [llength $dropped] == 0 && [file readable $grt_log]}] \
   "[llength $trunks] trunk nets, [llength $without_rule] without clock_trunk [lrange $without_rule 0 2]; $log_note"
 routed_rule trunk_width [expr {[llength $trunks] > 0 && $narrow_pieces == 0}] \
-  "$narrow_pieces wire pieces under twice the minimum width on [llength $narrow_nets] trunk nets [lrange $narrow_nets 0 2]"
+  "$narrow_pieces wire pieces under twice the minimum width beyond the [format %.1f [expr {double($taper_reach) / $dbu}]] um taper at pins, on [llength $narrow_nets] trunk nets [lrange $narrow_nets 0 2]"
 # The rule lines name three nets at most; the full lists follow, so that a
 # net can be found among many (the rejection test looks for its planted one)
 if {[llength $without_rule] > 3} {
