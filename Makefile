@@ -88,18 +88,26 @@ droute: groute
 	  $(OPENROAD) flow/scripts/droute.tcl
 
 # hold at the fast corner and then at the slow one, each corner in sessions
-# of its own: extraction, then repair and routing. The slow pass runs twice:
-# the second takes the nets that the first pass's routing made long (the
-# third run's sign-off found 83 slew misses at slow, a 373 um net routed at
-# five times its estimated load among them).
+# of its own: extraction, then repair and routing. Slow passes go on until
+# one reads the last routing and finds nothing to repair, four at most: the
+# routing of each pass makes some nets long (the third run's sign-off found
+# 83 slew misses at slow, a 373 um net routed at five times its estimated
+# load among them, and the fifth run's three load misses came from its last
+# pass).
 ECO_PASS = ECO_STEP=extract $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=repair $(OPENROAD) flow/scripts/eco.tcl
 eco: droute
 	@$(STAGE) eco --log $(FLOW_DIR)/logs/5_3_eco.log \
 	  --inputs $(FLOW_DIR)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl $(SDC_FILES) \
 	  --outputs $(FLOW_DIR)/5_3_eco.odb $(UNMATCHED) -- \
-	  bash -c 'set -e; export ECO_CORNER=fast ECO_IN=5_2_route ECO_OUT=5_3_hold_fast; $(ECO_PASS); \
-	    export ECO_CORNER=slow ECO_IN=5_3_hold_fast ECO_OUT=5_3_slow_1; $(ECO_PASS); \
-	    export ECO_CORNER=slow ECO_IN=5_3_slow_1 ECO_OUT=5_3_eco; $(ECO_PASS)'
+	  bash -c 'set -e; rm -f $(FLOW_DIR)/5_3_*.clean; \
+	    export ECO_CORNER=fast ECO_IN=5_2_route ECO_OUT=5_3_hold_fast; $(ECO_PASS); \
+	    export ECO_CORNER=slow ECO_IN=5_3_hold_fast; \
+	    for pass in 1 2 3 4; do \
+	      export ECO_OUT=5_3_slow_$$pass ECO_CHECK=$$((pass > 1)); $(ECO_PASS); \
+	      export ECO_IN=$$ECO_OUT; \
+	      if [ -f $(FLOW_DIR)/$$ECO_OUT.clean ]; then break; fi; \
+	    done; \
+	    cp $(FLOW_DIR)/$$ECO_IN.odb $(FLOW_DIR)/5_3_eco.odb'
 	@$(MAKE) --no-print-directory timing STAGE_DB=5_3_eco
 
 # final database, netlist and DEF, then the GDS with seal ring and fill
@@ -113,13 +121,22 @@ finish: eco
 	      --map $(PLATFORM_DIR)/sg13g2.map --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	      --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)'
 
-# hand-off views: netlist, abstract LEF, SDC, and SPEF and Liberty at each corner
-VIEWS = $(addprefix $(FLOW_DIR)/views/hopeite_chip,.v .lef .sdc _slow.spef _fast.spef _slow.lib _fast.lib)
+# hand-off views: netlists, abstract LEF, the SDC of each mode, and SPEF and
+# Liberty at each corner. The typical corner is sign-off's (1.20 V, 25 C).
+export TYPICAL_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                           $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                           $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+VIEW_CORNERS = slow typical fast
+VIEWS = $(addprefix $(FLOW_DIR)/views/hopeite_chip,.v _pg.v _lvs.v .lef) \
+        $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/hopeite_chip_$(corner).spef $(FLOW_DIR)/views/hopeite_chip_$(corner).lib) \
+        $(foreach mode,$(MODES),$(FLOW_DIR)/views/hopeite_chip_$(mode).sdc)
 views: finish
 	@$(STAGE) views --log $(FLOW_DIR)/logs/views.log \
-	  --inputs $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl flow/scripts/extract.tcl $(SDC_FILES) \
-	  --outputs $(VIEWS) --fail-on 'RCX-0107' 'RCX-0134' -- \
-	  bash -c 'set -e; for corner in slow fast; do CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl; done'
+	  --inputs $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl flow/scripts/extract.tcl $(SDC_FILES) $(TYPICAL_LIB_FILES) \
+	  --outputs $(VIEWS) --fail-on 'RCX-0107' 'RCX-0134' '\[WARNING STA-[0-9]+\] .* not found' -- \
+	  bash -c 'set -e; rm -rf $(FLOW_DIR)/views; \
+	    for corner in $(VIEW_CORNERS); do CORNER=$$corner MODE=func $(OPENROAD) flow/scripts/views.tcl; done; \
+	    for mode in $(filter-out func,$(MODES)); do CORNER=slow MODE=$$mode $(OPENROAD) flow/scripts/views.tcl; done'
 
 # the whole sign-off on the final layout, with the project's own checks
 # beside it; EM reads the current maps of both, so it comes last. Every
@@ -182,10 +199,16 @@ em:
 	SHAPES_DB=$(FLOW_DIR)/6_final.odb SHAPES_OUT=build/power/supply_shapes.tsv $(OPENROAD) tests/power/supply_shapes.tcl
 	python3 tests/power/em_check.py --shapes build/power/supply_shapes.tsv --case func=$(EM_FUNC) --case capture=$(EM_CAPTURE)
 
-# the EM check passes the small grid and rejects its doctored copy
+# the EM check passes the small grid and rejects its doctored copy, in the
+# worst of two cases and with each of the four modes on its own
+EM_CASES = tests/cases/em
 test-em:
-	python3 tests/power/em_check.py --shapes tests/cases/em/supply_shapes.tsv --case func=tests/cases/em/func --case capture=tests/cases/em/capture
-	! python3 tests/power/em_check.py --shapes tests/cases/em/supply_shapes.tsv --case func=tests/cases/em/func --case capture=tests/cases/em/over
+	python3 tests/power/em_check.py --shapes $(EM_CASES)/supply_shapes.tsv --case func=$(EM_CASES)/func --case capture=$(EM_CASES)/capture
+	! python3 tests/power/em_check.py --shapes $(EM_CASES)/supply_shapes.tsv --case func=$(EM_CASES)/func --case capture=$(EM_CASES)/over
+	python3 tests/power/em_check.py --each --shapes $(EM_CASES)/supply_shapes.tsv \
+	  $(foreach mode,func bist shift capture,--case $(mode)=$(EM_CASES)/$(mode))
+	! python3 tests/power/em_check.py --each --shapes $(EM_CASES)/supply_shapes.tsv \
+	  $(foreach mode,func bist capture,--case $(mode)=$(EM_CASES)/$(mode)) --case shift=$(EM_CASES)/over
 
 # placement and routed layout pictures for the run record
 PICTURE ?= runs/place.png
@@ -224,3 +247,6 @@ model:
 fiber-cycles:
 	python3 model/cycles.py
 	bash tests/fiber_cycles.sh
+
+include flow/handoff.mk
+include flow/reports.mk

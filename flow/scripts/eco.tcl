@@ -29,6 +29,51 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
+# Nets over their slew or load, pads' board side aside
+proc overloaded_nets {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set handle [open $report r]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line - pin_name]} { continue }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[llength [$net getBTerms]] > 0} { continue }
+    dict set nets [$net getName] [list $net [get_nets -of_objects $pin]]
+  }
+  return $nets
+}
+
+# A later slow pass first reads the routing that the pass before it left.
+# If no net is over its slew or load and setup and hold are met, the
+# database goes on unchanged. The fifth run's sign-off found three pins over
+# their load on nets that the last pass's own routing had made long, so the
+# passes go on until one finds nothing to repair.
+if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK)} {
+  estimate_parasitics -placement
+  read_spef $spef
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set_false_path -setup -to [get_ports {scan_out*}]
+  set overloaded [dict size [overloaded_nets $flow_dir/reports/${output}_check.rpt]]
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "ECO check: %d nets over slew or load, setup %.3f ns, hold %.3f ns" $overloaded $setup $hold]
+  if {$overloaded == 0 && $setup >= 0 && $hold >= 0} {
+    puts "ECO check: clean"
+    file copy -force $flow_dir/$::env(ECO_IN).odb $flow_dir/$output.odb
+    close [open $flow_dir/$output.clean w]
+    exit
+  }
+  unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
+  unset_path_exceptions -setup -to [get_ports {scan_out*}]
+}
+
 set block [ord::get_db_block]
 set locations {}
 foreach inst [$block getInsts] {
@@ -198,22 +243,7 @@ if {$corner eq "slow"} {
 proc buffer_overloaded_nets {buffer_cell report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set handle [open $report r]
-  set text [read $handle]
-  close $handle
-  set nets {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line - pin_name]} { continue }
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} { continue }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} { continue }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
-    if {[llength [$net getBTerms]] > 0} { continue }
-    dict set nets [$net getName] [list $net [get_nets -of_objects $pin]]
-  }
+  set nets [overloaded_nets $report]
   set count 0
   dict for {name entry} $nets {
     lassign $entry net sta_net
@@ -380,11 +410,15 @@ foreach net [$block getNets] {
 }
 puts "ECO: $trunk_wires trunk nets routed again"
 global_route -end_incremental
+
+# Antennas
+# Each detailed route here takes 5 to 8 minutes, however few nets changed,
+# and the fifth run's ECO spent 6 of its 9 routes on diodes found after
+# routing. Diodes now go in on the global routes first, and a route after
+# the first is run only for what detailed routing still leaves.
+repair_antennas sg13g2_antennanp -ratio_margin 10
 set route_args [list -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-
-# Antennas on the rerouted nets, two rounds at most, as after detailed
-# routing
 for {set round 1} {$round <= 2} {incr round} {
   if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
     break

@@ -192,7 +192,7 @@ def wire_width(wires, net, layer, x0, y0, x1, y1):
     return narrowest
 
 
-def judge(cases, shapes, lef, stack, nets, factor, share):
+def judge(cases, shapes, lef, stack, nets):
     wires, via_index, vias = shapes
     segments = {}
     lost = defaultdict(int)
@@ -246,27 +246,69 @@ def judge(cases, shapes, lef, stack, nets, factor, share):
     used = {key[1] for key in segments} | {via["layer"] for via in vias if via["current"]}
     if missing := sorted(layer for layer in used if lef[layer]["limit"] is None):
         raise CheckError(f"the LEF gives no DCCURRENTDENSITY for {', '.join(missing)}, which carry current")
+    return segments, vias, lost, cell_pins, block_pins
+
+
+def rate(segments, vias, lef, factor, share, cases):
+    """Each wire and via that carries current in any of the cases, at the highest of them."""
     items = []
     for (net, layer, x0, y0, x1, y1), segment in segments.items():
-        case, amperes = max(segment["current"].items(), key=lambda entry: entry[1])
+        currents = [(case, segment["current"][case]) for case in cases if case in segment["current"]]
+        if not currents:
+            continue
+        case, amperes = max(currents, key=lambda entry: entry[1])
         limit_ma = share * lef[layer]["limit"] * segment["width"]
         where = f"{x0:.3f},{y0:.3f} to {x1:.3f},{y1:.3f}, {segment['width']:.3f} um wide"
         items.append((layer, factor * amperes * 1e3 / limit_ma, case, net, where, amperes * 1e3, limit_ma))
     for via in vias:
-        if not via["current"]:
+        currents = [(case, via["current"][case]) for case in cases if case in via["current"]]
+        if not currents:
             continue
-        case, amperes = max(via["current"].items(), key=lambda entry: entry[1])
+        case, amperes = max(currents, key=lambda entry: entry[1])
         limit_ma = share * lef[via["layer"]]["limit"] * via["cuts"]
         box = via["box"]
         where = f"{(box[0] + box[2]) / 2:.3f},{(box[1] + box[3]) / 2:.3f}, {via['cuts']} cuts"
         items.append((via["layer"], factor * amperes * 1e3 / limit_ma, case, via["net"], where, amperes * 1e3, limit_ma))
-    return items, lost, cell_pins, block_pins
+    return items
+
+
+def print_table(items, stack, top):
+    """The worst items of each layer, in stack order."""
+    print(f"{'layer':<10} {'items':>7} {'worst':>7}  {'case':<8} {'net':<5} {'mA':>8} {'limit mA':>9}  where")
+    by_layer = defaultdict(list)
+    for item in items:
+        by_layer[item[0]].append(item)
+    for layer in [name for name in stack if name in by_layer]:
+        ranked = sorted(by_layer[layer], key=lambda item: item[1], reverse=True)
+        for rank, (name, ratio, case, net, where, milliamps, limit_ma) in enumerate(ranked[:top]):
+            count = f"{len(ranked):>7}" if rank == 0 else " " * 7
+            label = name if rank == 0 else ""
+            print(f"{label:<10} {count} {ratio:>7.3f}  {case:<8} {net:<5} {milliamps:>8.4f} {limit_ma:>9.4f}  {where}")
+
+
+def print_unjudged(cases, lost, cell_pins, block_pins):
+    names = {name for name, _ in cases}
+    for (case, net), (count, amperes) in sorted(cell_pins.items()):
+        if case in names:
+            print(f"not judged: {count} links of {net} to cell pins in case {case}, at most {amperes * 1e3:.4f} mA")
+    for (case, net), (count, amperes) in sorted(block_pins.items()):
+        if case in names:
+            print(f"not judged: {count} links of {net} inside macro and pad pins in case {case}, at most {amperes * 1e3:.4f} mA")
+    unmatched = 0
+    for (case, net, layer), count in sorted(lost.items()):
+        if case in names:
+            print(f"not matched: {count} connections of {net} on {layer} in case {case} lie on no supply shape of the net")
+            unmatched += count
+    return unmatched
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--case", action="append", metavar="NAME=FOLDER", required=True,
-                        help="a signoff output folder holding ir/NET.current.csv; the worst case of all counts")
+                        help="a signoff output folder holding ir/NET.current.csv")
+    parser.add_argument("--each", action="store_true",
+                        help="judge and report every case on its own current map; by default the worst case of all counts")
+    parser.add_argument("--top", type=int, default=1, help="worst items listed for each layer")
     parser.add_argument("--shapes", default="build/power/supply_shapes.tsv", help="written by supply_shapes.tcl")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
@@ -280,44 +322,66 @@ def main():
             name, equals, folder = entry.partition("=")
             if not equals or not name or not folder:
                 raise CheckError(f"--case {entry}: give NAME=FOLDER")
+            if name in (known for known, _ in cases):
+                raise CheckError(f"--case {entry}: case {name} given twice")
             cases.append((name, folder))
+        if args.top < 1:
+            raise CheckError("--top must be at least 1")
         lef, stack = read_lef(args.lef)
         shapes = read_shapes(args.shapes, lef)
-        items, lost, cell_pins, block_pins = judge(cases, shapes, lef, stack, args.nets, args.factor, args.share)
+        segments, vias, lost, cell_pins, block_pins = judge(cases, shapes, lef, stack, args.nets)
     except CheckError as error:
         print(f"EM FAIL: {error}")
         return 1
 
-    if not items:
-        print("EM FAIL: no current map row fell on a supply wire or via")
-        return 1
-    print(f"current x {args.factor:g} against {100 * args.share:g}% of the LEF DC limit, worst of {', '.join(name for name, _ in cases)}")
-    print(f"{'layer':<10} {'items':>7} {'worst':>7}  {'case':<8} {'net':<5} {'mA':>8} {'limit mA':>9}  where")
-    worst_by_layer = {}
-    counts = defaultdict(int)
-    for item in items:
-        counts[item[0]] += 1
-        if item[0] not in worst_by_layer or item[1] > worst_by_layer[item[0]][1]:
-            worst_by_layer[item[0]] = item
-    for layer in [name for name in stack if name in worst_by_layer]:
-        name, ratio, case, net, where, milliamps, limit_ma = worst_by_layer[layer]
-        print(f"{name:<10} {counts[name]:>7} {ratio:>7.3f}  {case:<8} {net:<5} {milliamps:>8.4f} {limit_ma:>9.4f}  {where}")
-    worst = max(items, key=lambda item: item[1])
-    over = [item for item in items if item[1] > 1.0]
-    failed = bool(over)
-    for (case, net), (count, amperes) in sorted(cell_pins.items()):
-        print(f"not judged: {count} links of {net} to cell pins in case {case}, at most {amperes * 1e3:.4f} mA")
-    for (case, net), (count, amperes) in sorted(block_pins.items()):
-        print(f"not judged: {count} links of {net} inside macro and pad pins in case {case}, at most {amperes * 1e3:.4f} mA")
-    for (case, net, layer), count in sorted(lost.items()):
-        print(f"not matched: {count} connections of {net} on {layer} in case {case} lie on no supply shape of the net")
-        failed = True
-    print(f"worst: {worst[1]:.3f} on {worst[0]} ({worst[3]}, {worst[4]}, case {worst[2]})")
+    groups = [[case] for case in cases] if args.each else [cases]
+    summary = []
+    layers = {}
+    for group in groups:
+        names = [name for name, _ in group]
+        items = rate(segments, vias, lef, args.factor, args.share, names)
+        if args.each:
+            print(f"case {names[0]} ({group[0][1]}): current x {args.factor:g} against {100 * args.share:g}% of the LEF DC limit")
+        else:
+            print(f"current x {args.factor:g} against {100 * args.share:g}% of the LEF DC limit, worst of {', '.join(names)}")
+        if not items:
+            print(f"no current map row of {', '.join(names)} fell on a supply wire or via")
+            summary.append((", ".join(names), 0, None, 0, 0))
+            continue
+        print_table(items, stack, args.top)
+        unmatched = print_unjudged(group, lost, cell_pins, block_pins)
+        worst = max(items, key=lambda item: item[1])
+        over = sum(1 for item in items if item[1] > 1.0)
+        print(f"worst: {worst[1]:.3f} on {worst[0]} ({worst[3]}, {worst[4]}, case {worst[2]})")
+        summary.append((", ".join(names), len(items), worst, over, unmatched))
+        for item in items:
+            layers[(summary[-1][0], item[0])] = max(layers.get((summary[-1][0], item[0]), 0.0), item[1])
+        if args.each:
+            print()
+
+    failed = False
+    if args.each:
+        names = [name for name, _ in cases]
+        print("worst ratio of each layer and case")
+        print(f"{'layer':<10} " + " ".join(f"{name:>8}" for name in names))
+        for layer in [name for name in stack if any((case, name) in layers for case in names)]:
+            print(f"{layer:<10} " + " ".join(f"{layers[(case, layer)]:>8.3f}" if (case, layer) in layers else f"{'-':>8}" for case in names))
+        print()
+        print(f"{'case':<10} {'items':>7} {'worst':>7}  {'layer':<10} {'net':<5} {'over':>6} {'no shape':>9}")
+    for name, count, worst, over, unmatched in summary:
+        failed |= worst is None or over > 0 or unmatched > 0
+        if args.each:
+            ratio, layer, net = (f"{worst[1]:.3f}", worst[0], worst[3]) if worst else ("-", "-", "-")
+            print(f"{name:<10} {count:>7} {ratio:>7}  {layer:<10} {net:<5} {over:>6} {unmatched:>9}")
+    total = max(count for _, count, _, _, _ in summary)
+    over = sum(entry[3] for entry in summary)
+    cases_text = f" in {len(summary)} cases" if args.each else ""
     if failed:
-        print(f"EM FAIL: {len(over)} of {len(items)} wires and vias over the limit"
-              + (", and connections with no shape" if lost else ""))
+        print(f"EM FAIL: {over} of {total} wires and vias over the limit{cases_text}"
+              + (", and connections with no shape" if any(entry[4] for entry in summary) else "")
+              + (", and a case with no current on the grid" if any(entry[2] is None for entry in summary) else ""))
         return 1
-    print(f"EM PASS: {len(items)} wires and vias within the limit")
+    print(f"EM PASS: {total} wires and vias within the limit{cases_text}")
     return 0
 
 
