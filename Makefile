@@ -250,3 +250,7 @@ fiber-cycles:
 
 include flow/handoff.mk
 include flow/reports.mk
+
+# each memory master's own metal density, for the floorplan's density windows
+macro-density:
+	$(PYTHON_EXE) flow/scripts/macro_density.py $(SRAM_MACROS)

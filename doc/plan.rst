@@ -565,6 +565,45 @@ corner, about 200 um wide, between the ADC pads and the FFT street, so all
 ADC port registers are in one small region. The control logic sits in the
 open column on the east side, next to the east pads.
 
+Metal density
+~~~~~~~~~~~~~
+
+The deck holds Metal1 to Metal5 to at least 25% in every 800 um window,
+stepped by 400 um across the die, and to at most 75%. Fill may not go over a
+macro, so a window's density is s d_m + (1 - s) d_o, where s is the share of
+the window that macros cover, d_m their own density and d_o that of the open
+area (cells, routing and fill). ``make macro-density`` reads each master's
+layout from the kit:
+
+================================ ====== ====== ====== ====== ======
+master                           Metal1 Metal2 Metal3 Metal4 Metal5
+================================ ====== ====== ====== ====== ======
+RM_IHPSG13_2P_512x32_c2_bm_bist  37.2%  40.5%  45.7%  47.2%  none
+RM_IHPSG13_1P_256x32_c2_bm_bist  39.1%  36.5%  40.2%  47.3%  none
+RM_IHPSG13_2P_256x32_c2_bm_bist  38.0%  40.2%  44.7%  45.6%  none
+RM_IHPSG13_1P_512x64_c2_bm_bist  38.4%  38.0%  41.3%  47.9%  none
+RM_IHPSG13_1P_256x64_c2_bm_bist  39.0%  37.1%  40.5%  47.3%  none
+================================ ====== ====== ====== ====== ======
+
+On Metal1 to Metal4 every master is above 25%, so a window can hold any
+share of macro and still reach the minimum, provided the open area does too.
+Where d_o is below 25%, macros help, and a window would need at least
+(25 - d_o) / (d_m - d_o) of macro. The memories draw no Metal5, but the
+macro grid's straps cross them, and over the macros of the fifth run they
+give 32 to 48% in every 200 um square. Macros may therefore stand side by
+side or stacked with only a strap gap, and the streets are sized for their
+logic alone.
+
+The fifth run's ten windows under 25% (nine on Metal2, one on Metal3) came
+from the open area, not the macros. Its streets had 11 to 15% of Metal2,
+because the fill left the routed rows almost empty, and one of the failing
+windows held no macro at all. The fill now reaches the room between the
+wires, since each piece of room sets its own tile grid and a piece too small
+for one tile size goes on to the next. The fifth run's layout,
+streamed again with it, has at least 26.8% of Metal2 and 26.9% of Metal3 in
+every window, and at most 55.5% over the die on any of Metal1 to Metal5,
+against the deck's 60%. The floorplan therefore keeps its bands and streets.
+
 Power and sign-off figures
 --------------------------
 
