@@ -30,7 +30,7 @@ all: place
 
 synth:
 	@$(STAGE) synth --log $(FLOW_DIR)/logs/1_synth.log \
-	  --inputs $(RTL_FILES) flow/config.mk flow/sdc/flow.sdc \
+	  --inputs $(RTL_FILES) flow/config.mk flow/scripts/synth_registers.tcl flow/sdc/flow.sdc \
 	  --outputs $(FLOW_DIR)/1_synth.v -- \
 	  bash -c 'rm -rf $(ORFS_WORK) && \
 	    TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \

@@ -47,6 +47,10 @@ export ABC_AREA                = 1
 export ABC_CLOCK_PERIOD_IN_PS  = 8680
 export REMOVE_ABC_BUFFERS      = 1
 
+# Register arrays and state machines stay as the RTL has them, so that the
+# final netlist pairs with the RTL flop for flop in the equivalence check
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_ROOT)/flow/scripts/synth_registers.tcl
+
 # Input pads make handy buffers for ABC and the resizer, so bar them
 export DONT_USE_CELLS += sg13g2_IOPad*
 export DONT_BUFFER_PORTS = 1
