@@ -1,0 +1,368 @@
+Hopeite-OFDR integration and test notes
+=======================================
+
+Hopeite-OFDR is a bare die of 2,993.76 um by 2,993.76 um in IHP SG13G2 with
+83 bond pads on a single ring. The core runs at 1.2 V and the pads at 3.3 V.
+The board supplies three clocks (core_clk, adc_clk, spi_sclk) and gets one
+back (res_clk), and everything the chip does is set up and read over SPI.
+This note collects what a board designer and a test engineer need. Ports,
+registers and the result frame are specified in the interface document
+(Hopeite-OFDR interface specification), which this note does not repeat.
+
+The design is not signed off. Every figure below comes from the fifth run
+(runs, fifth run: electrical, clock and fill repairs, and the widened VDD
+ring), which ran the flow at commits c3c9f4a and 4fc5b55 and took the
+stages up to detailed routing from the fourth run. Where a figure comes from
+somewhere else, that is said next to it.
+
+Supplies
+--------
+
+======= ======= ======================= ===== =================================================
+rail    nominal sign-off corners         pads  pad names
+======= ======= ======================= ===== =================================================
+VDD     1.2 V   1.08 V, 1.20 V, 1.32 V  6     vdd_w0, vdd_s0, vdd_s1, vdd_n0, vdd_n1, vdd_e0
+VSS     0 V                             6     vss_w0, vss_s0, vss_s1, vss_n0, vss_n1, vss_e0
+IOVDD   3.3 V   3.0 V, 3.3 V, 3.6 V     5     iovdd_w0, iovdd_s0, iovdd_n0, iovdd_e0, iovdd_e1
+IOVSS   0 V                             5     iovss_w0, iovss_s0, iovss_n0, iovss_e0, iovss_e1
+======= ======= ======================= ===== =================================================
+
+The pad instance is ``u_pad_<name>``, and the edge letter is part of the
+name. VDD and VSS feed a core ring on TopMetal1 and TopMetal2. The IR
+figures below assume that all six VDD and all six VSS pads are bonded.
+
+Core power and static IR drop of the fifth run (signoff power and ir at the
+typical corner, each mode on its own bench run; the bar is 1.6% for each
+case):
+
+========================= ========= ============ ============
+case                      power     VDD drop     VSS drop
+========================= ========= ============ ============
+operation (workload run)  102.8 mW  0.711%       0.591%
+memory BIST               147.5 mW  1.000%       0.808%
+scan shift at 25 MHz      64.3 mW   0.328%       0.264%
+at-speed capture          289.7 mW  1.488%       1.198%
+========================= ========= ============ ============
+
+The figures cover the core alone. The pads' own current was left out, and
+IOVDD and IOVSS were not analysed. At-speed capture is the peak, which at
+1.2 V is about 240 mA on VDD.
+
+Pad ring and bond pads
+----------------------
+
+The kit's I/O cells (80 um by 180 um) stand 140 um to 320 um inside the die
+edge, with corner cells and pad fillers between them. Each I/O cell carries a
+70 um by 70 um bond pad on TopMetal2, whose centre is 105 um from the die
+edge. The seal ring runs 32.2 um to 36.4 um inside the die edge. Pads are
+numbered counterclockwise from the north end of the west edge, and their
+bond pads are evenly pitched along each edge. The centres below are in die
+coordinates with the origin at the southwest corner, read from the fifth
+run's final database.
+
+===== ====== ===================== ===================================================================
+pads  edge   bond-pad centres (um) pads in order of their numbers
+===== ====== ===================== ===================================================================
+1-21  west   x 105, y 2,590 down   rst_n, vdd_w0, core_clk, vss_w0, adc_clk, iovdd_w0,
+             to 390, every 110     adc_main[13..7], iovss_w0, adc_main[6..0]
+22-41 south  y 105, x 395 up to    adc_aux[0..6], iovdd_s0, adc_aux[7..13], iovss_s0, vdd_s0, vss_s0,
+             2,580, every 115      vdd_s1, vss_s1
+42-62 east   x 2,888, y 390 up to  res_data[0..3], iovdd_e0, iovss_e0, res_data[4..7], res_valid,
+             2,590, every 110      res_clk, vdd_e0, vss_e0, spi_sclk, spi_cs_n, spi_mosi, spi_miso,
+                                   iovdd_e1, iovss_e1, irq
+63-83 north  y 2,888, x 2,590 down vss_n1, vdd_n1, scan_out[3..0], iovss_n0, iovdd_n0, scan_in[3..0],
+             to 390, every 110     scan_en, test_mode, vss_n0, vdd_n0, sw_sel[2..0], sw_en, sweep_trig
+===== ====== ===================== ===================================================================
+
+For example, core_clk is pad 3, with its bond pad centred at (105, 2,370) um,
+and spi_sclk is pad 56 at (2,888, 1,930) um. The hand-off folder lists every
+pad with its number, cell and bond-pad centre (section Hand-off views).
+
+Inputs use sg13g2_IOPadIn. The switch, interrupt and scan outputs
+(sw_sel, sw_en, irq, scan_out) use sg13g2_IOPadOut16mA, and the result port
+and spi_miso use sg13g2_IOPadOut30mA. The pad cells' Liberty limits their
+load to 0.7 pF to 2.6 pF, below the 10 pF board load of the interface
+specification. The timing was computed with 10 pF, which lies within the
+cells' delay tables, so a board load above 10 pF is not covered.
+
+Clocks
+------
+
+========= ===== ================================ ========== ==============================================
+clock     pad   source                           frequency  notes
+========= ===== ================================ ========== ==============================================
+core_clk  west  board oscillator                 115.2 MHz  8.68 ns in operation and at-speed capture,
+                                                            40 ns (25 MHz) in scan shift
+adc_clk   west  the ADC, forwarded with its data 57.6 MHz   no phase relation to core_clk is assumed
+spi_sclk  east  SPI master                       to 20 MHz  runs only while spi_cs_n is low
+res_clk   east  output, core_clk divided by 2    57.6 MHz   forwarded with res_data and res_valid
+========= ===== ================================ ========== ==============================================
+
+There is no PLL. core_clk, adc_clk and spi_sclk are treated as mutually
+asynchronous, and every crossing goes through a synchronizer or a Gray-coded
+FIFO (design plan, section Clocks). In test mode (test_mode = 1) three kit
+clock muxes replace adc_clk, spi_sclk and the result clock by core_clk, so
+that every flip-flop of the chip runs on core_clk. res_clk then carries
+core_clk itself.
+
+Resets
+------
+
+rst_n is the only reset pin. It asserts asynchronously and must be held low
+for at least 70 ns (four ADC cycles). It is released through a synchronizer
+in each clock domain, so core_clk and adc_clk must be running when rst_n
+rises. The first SPI frame may start 200 ns after rst_n rises. While
+rst_n is low, sw_en, res_valid, irq, spi_miso, res_data and sw_sel are 0 and
+res_clk is low. ``make reset-x`` found no output at X or Z from reset on, on
+the fifth run's final netlist and on the RTL.
+
+The two command resets (CTRL.DP_RESET and CTRL.ADC_RESET) are self-timed
+and also need adc_clk running. The SPI logic is reset while spi_cs_n is
+high, which must last at least 200 ns between frames. Lengths and effects of
+each reset are in the interface specification, section Resets.
+
+Board timing
+------------
+
+Budgets are given at the pads. The constraint column names the commands
+that hold them in the functional and BIST modes (flow/sdc/func.sdc and
+bist.sdc, which source mission.tcl and async.tcl). flow/sdc/electrical.tcl
+adds 0.26 ns of setup and 0.05 ns of hold uncertainty and a 5% derate in
+every mode. Slack is the fifth run's worst at
+any of the slow, typical and fast corners (signoff, slack check).
+
+=============== =========================================== ============================= ================= ================
+interface       requirement at the pads                     constraint                    setup slack       hold slack
+=============== =========================================== ============================= ================= ================
+ADC             adc_main and adc_aux change 1.5 ns to       set_input_delay -max 8.0      +8.076 ns         +0.502 ns
+                8.0 ns after the rising edge of adc_clk;    -min 1.5 against adc_clk      (adc_main[8],     (adc_main[3],
+                the chip samples on the next rising edge                                  slow)             slow)
+result port     res_data and res_valid change on the        set_output_delay -max 7.8     +6.487 ns         +0.041 ns
+                rising edge of res_clk; the receiver        -min 0.0 against res_clk,     (res_valid,       (res_data[7],
+                samples them on the next rising edge with   a clock generated on the      slow)             fast)
+                at most 7.8 ns setup and 0 ns hold          port
+SPI inputs      spi_mosi and spi_cs_n change within 20 ns   set_input_delay -max 20.0     +27.642 ns        +0.180 ns
+                after a rising edge of spi_sclk (mode 0)    -min 0.0 against spi_sclk     (spi_mosi, slow)  (spi_mosi, fast)
+SPI output      spi_miso is launched on a rising edge of    set_output_delay -max 20.0    +21.204 ns        +2.424 ns
+                spi_sclk and sampled by the master on the   -min 0.0 against spi_sclk     (slow)            (fast)
+                next rising edge
+switch, irq     sw_sel, sw_en and irq are levels, read long set_max_delay 8.68 to the     +2.318 ns         not checked
+                after they change                           ports, no hold check          (sw_sel[0], slow)
+sweep_trig      asynchronous, synchronized in the chip      set_max_delay 8.68, no hold   not a budget      not checked
+=============== =========================================== ============================= ================= ================
+
+The result port has little hold margin at the fast corner, so res_clk must
+not reach the receiver later than res_data and res_valid. Route the ten
+signals as one matched group. The SPI reply is one edge later than in the
+usual mode 0 (interface specification, section SPI), so a standard master
+must sample spi_miso on the following rising edge. Outputs are timed into
+10 pF.
+
+Test modes
+----------
+
+=========== ========= ========= =================== ============================================
+mode        test_mode scan_en   core_clk            constraints
+=========== ========= ========= =================== ============================================
+operation   0         0         8.68 ns             flow/sdc/func.sdc
+memory BIST 0         0         8.68 ns             flow/sdc/bist.sdc (the same as operation)
+scan shift  1         1         40 ns (25 MHz)      flow/sdc/shift.sdc
+capture     1         0         8.68 ns, one pulse  flow/sdc/capture.sdc
+=========== ========= ========= =================== ============================================
+
+test_mode is static and must be 0 in operation. In test mode every
+flip-flop is clocked by core_clk through the clock muxes, and the
+asynchronous resets come straight from rst_n, bypassing the synchronizers.
+The tester holds rst_n high through shift and capture, and leaves test mode
+with test_mode at 0 followed by an rst_n pulse.
+
+While shifting, the tester changes scan_in and scan_en 0 ns to 10 ns after
+a rising edge of core_clk at the pins, and reads scan_out 10 ns before the
+next one. In the fifth run shift met setup with +1.383 ns at the slow corner
+and hold with +0.038 ns at the fast corner, scan_in hold with +0.599 ns and
+scan_out hold with +2.679 ns (both fast). Capture uses one core_clk period
+of 8.68 ns with scan_en low and met setup with +0.040 ns (slow). The other
+inputs are held steady by the tester between shift and capture, and are
+bounded to one core period with no hold check.
+
+The four chains were stitched after placement, balanced and ordered by
+location (a serpentine over 50 um bands from south to north), so chain 0
+covers the south of the core and chain 3 the north. None inverts, none
+needs a lockup latch, and there is no falling-edge flip-flop. Chain n runs
+from scan_in[n] to scan_out[n]. The lengths are from the placement log (the
+fourth run's placement, which the fifth kept) and were traced again in the
+fifth run's final netlist by ``make scan-flush``, which shifted 256 bits
+through each chain with no mismatch:
+
+===== ====== ======================================== ========================================
+chain flops  first flop, after scan_in                last flop, before scan_out
+===== ====== ======================================== ========================================
+0     1,963  u_core/u_twid/dout[26]                   u_core/u_capture/u_divider/tag[0][81]
+1     1,963  u_core/u_capture/u_divider/tag[0][44]    u_core/u_regs/drop_count[0]
+2     1,963  u_core/u_regs/cfg_scale[5]               u_core/u_trk/dout[0]
+3     1,963  u_core/u_trk/dout[22]                    u_core/u_corr/reference_ring[2][40]
+===== ====== ======================================== ========================================
+
+That is all 7,852 flip-flops of the chip. Flop names are given without the
+suffix that synthesis appends (``$_DFF_P_`` and the like). The full order
+of each chain is in the netlist, where each flop's SCD pin is driven by the
+Q of the one before it.
+
+The twelve SRAM macros are not on the chains and have no bypass, so the
+registers at their DOUT pins capture whatever the macros read. A test
+program must model the macros or mask those registers. No test patterns or
+fault coverage figure have been produced.
+
+Memory BIST
+-----------
+
+BIST is a mission-mode function, run with test_mode at 0 and core_clk at
+8.68 ns. The sequencer ``u_core/u_bist`` runs March C- on all twelve macros
+at once through the macros' own BIST ports, over 512 addresses, first
+through port A (A_BIST_*) and then through port B (B_BIST_*). The
+single-port macros are marched again in the second pass, and the 256-word
+macros ignore the upper half of the addresses. The march takes 10,240
+cycles, ten operations an address in each pass.
+
+A test program runs it over SPI:
+
+1. Check that STATUS (0x0002) reads IDLE.
+2. Write 0x00000004 to CTRL (0x0001), which sets BIST_START.
+3. Poll STATUS until BIST_DONE (bit 2) is set. STATUS then reads
+   0x0000000D for a pass (IDLE, BIST_DONE and BIST_PASS).
+4. Read BIST_FAIL (0x0012), which has one bit per failing macro. With
+   IRQ_EN.BIST set, irq rises when BIST ends as well.
+5. Load the twiddles again (and the references, or capture new ones).
+   BIST overwrites those memories and clears TWID_VALID, REF_VALID and
+   TRK_VALID, so RUN is refused until then.
+
+A BIST_START while the chip is not idle is refused and sets
+ERRORS.BIST_REFUSED. The register fields are in the interface
+specification, section Memory BIST.
+
+=========== ================== =================================
+BIST_FAIL   instance           macro
+=========== ================== =================================
+bits 3:0    u_tbuf_0 to 3      RM_IHPSG13_2P_512x32_c2_bm_bist
+bit 4       u_twid             RM_IHPSG13_1P_256x32_c2_bm_bist
+bits 6:5    u_spec_0, u_spec_1 RM_IHPSG13_2P_256x32_c2_bm_bist
+bits 10:7   u_ref_0 to 3       RM_IHPSG13_1P_512x64_c2_bm_bist
+bit 11      u_trk              RM_IHPSG13_1P_256x64_c2_bm_bist
+=========== ================== =================================
+
+On the fifth run's final netlist the bench's BIST run (``signoff``,
+gatesim, run test=bist, from three random starts and from all ones, zero
+delay with the kit's memory models) passed. It starts BIST by that SPI
+write, reads STATUS 0x0000000D, BIST_FAIL 0 and IRQ_STATUS.BIST over SPI,
+and sees irq rise. From the BIST_START write to the STATUS read that showed
+BIST_DONE it counted at most 10,717 core cycles (93.0 us), polling
+included. The capture run repeats BIST after scan shifting, over memories
+left with scan data, and passed in at most 11,163 cycles. The bench has no
+run in which a macro fails, so a BIST_FAIL bit set, and BIST_PASS clear,
+have not been seen in simulation.
+
+Process monitor square
+----------------------
+
+The northeast corner of the core is kept for the process monitor. In the
+fifth run's final database it spans from (2,347.20, 2,344.10) um to
+(2,630.88, 2,630.88) um, die coordinates, which is 283.68 um by 286.78 um
+with its north and east edges on the core boundary. The floorplan script
+derives it from one eighth of the core side (283.5 um), rounded outward to
+the site grid on the west and to a row boundary on the south. Its blockages
+start 0.5 um above that boundary, so that the Metal1 rail of the row below
+stays whole.
+
+In the fifth run the square holds the following.
+
+- There is no standard cell and no row. A placement blockage covers the
+  square, and the rows end at its west edge.
+- There is no signal wire or via, and no Metal1 supply rail. Routing
+  obstructions cover Metal1 to Metal5, and ``make check-layout`` found no
+  signal net in the square.
+- The core grid crosses it on TopMetal1 and TopMetal2, with four VDD and
+  three VSS straps of 4 um on each layer and the TopVia2 cuts between them.
+- The GDS is filled there as everywhere else, on Activ and GatPoly and on
+  Metal1 to TopMetal2 (33% to 73% of the square on each layer).
+
+No pad and no signal are reserved for the monitor, and the fill in its
+footprint must be removed when it is placed.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of the final database into
+build/flow/handoff/ and writes a manifest. It builds ``make views`` first,
+which runs one corner and one mode a session, and it refuses a GDS that the
+last sign-off did not read or on which LVS did not pass.
+
+================================== ==========================================================
+file                               content
+================================== ==========================================================
+hopeite_chip.gds                   sealed and filled layout, the one that DRC and LVS read
+hopeite_chip_lvs.v                 LVS netlist: every instance with its supply pins
+hopeite_chip.v                     netlist without supply pins
+hopeite_chip_pg.v                  netlist with supply pins
+hopeite_chip.lef                   abstract LEF
+hopeite_chip_{slow,typical,fast}   timing model of the functional mode at each corner
+.lib
+hopeite_chip_{slow,typical,fast}   parasitics at the max, nominal and min RC corner
+.spef
+hopeite_chip_{func,bist,shift,     constraints of each mode
+capture}.sdc
+hopeite_chip_pads.tsv              pad number, edge, position, I/O cell, net and bond-pad
+                                   centre, read from the final database
+hopeite_chip_pads_check.txt        that order compared with the design plan and the
+                                   interface specification
+manifest.txt                       generated list of the files with their size, checksum,
+                                   source run, stage log time and commit
+================================== ==========================================================
+
+No run of the flow has built the hand-off folder yet. It has been collected
+once from the fifth run's final database, with the views written again from
+that database. Its pad check found the pads on the edges, and in the
+numbers, that the design plan and the interface specification give. Neither
+document gives the order along an edge, so that order is checked only
+against the flow's own pad list, by ``make check-layout``. The fifth run itself built only the earlier
+``make views`` set: the netlist without supply pins, the abstract LEF, one
+SDC (functional mode) and Liberty and SPEF at the slow and fast corners.
+
+Known limits and open items
+---------------------------
+
+The fifth run's sign-off ended in SIGNOFF FAIL. Its slack and record checks
+failed only on pending rows under which nothing failed any more, and the
+rtl, routing, drc, clocks and electrical checks were open. The items below
+stand in the pending list or the run records.
+
+- Ten DRC density windows of 800 um are under 25%, nine on Metal2 and one
+  on Metal3, all over the macro rows, where fill may not go. Every other
+  rule of the deck is clean.
+- Two pins are over their 300 fF load at the slow corner in operation
+  (366.5 fF the worst), and four in shift. No pin is over its slew limit.
+- One of the 7,852 register clock pins has a 238.7 ps edge at the typical
+  corner, against 150 ps.
+- The 61 signal ports stand on the bond pads' TopMetal2, which the fifth
+  run's routing check counted as wires above Metal5. The limit now bounds
+  the supply layers only, and no run has been checked against it since.
+- 1,417 of 7,163 registers and 258 macro inputs are not proved equal to the
+  RTL. The cause is known (the synthesis flow widens register arrays,
+  re-encodes five state machines and merges equal registers) and has not
+  been removed.
+- The layout check fails on two leaf clock nets that feed buffers only and
+  have no trunk rule, and on 525 pieces of 293 trunk nets that are narrower
+  than the rule at their pins. The flow has the fix for the first, not yet
+  run.
+- The fifth run's EM check failed on 103 ring connections that lay on no
+  single shape. With the ring drawn as one rectangle a side (the commit after
+  the run), every supply wire and via is within the bar, worst 0.762 of it,
+  but that database has not been through GDS and DRC.
+- Antenna rules were not checked on the bond pads and the output pads,
+  whose LEF gives no gate area.
+- Sign-off's gate-level runs of the final netlist are zero delay, and the
+  scan flush adds only a clock-to-output delay to the flops, so timing rests
+  on static analysis alone.
+- The BIST bench never makes a macro fail (section Memory BIST). Two mutants
+  of the BIST fail flags survived the bench, one of which keeps u_twid's
+  flag from ever being set.
+- There are no scan test patterns yet, and the process monitor has no pad.
