@@ -48,8 +48,16 @@ check_placement -verbose
 # This route gets 30 iterations a round: with 10, the first run to GDS kept
 # one overflow here, a Metal2 jog at the upper right corner of u_ref_1 on a
 # trunk net, after three rounds that took the trunk rule off three nets.
-global_route -congestion_report_file $flow_dir/reports/5_1_grt_congestion.rpt \
+# Only this route decides the stage. The sixth run's first route above kept
+# 26 overflows on Metal4 over u_ref_1, which this one cleared, and the stage
+# had failed on the first route's warning.
+set final_report $flow_dir/reports/5_1_grt_final_congestion.rpt
+file delete $final_report
+global_route -congestion_report_file $final_report \
   -congestion_iterations 30 -allow_congestion -verbose
+if {[file exists $final_report] && [file size $final_report] > 0} {
+  puts "Global routing overflow after repair: see $final_report"
+}
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing
