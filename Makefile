@@ -77,7 +77,7 @@ cts: place
 groute: cts
 	@$(STAGE) groute --log $(FLOW_DIR)/logs/5_1_grt.log \
 	  --inputs $(FLOW_DIR)/4_cts.odb $(SETUP) flow/scripts/route.tcl $(SDC_FILES) \
-	  --outputs $(FLOW_DIR)/5_1_grt.odb $(UNMATCHED) 'Global routing overflow after repair' -- \
+	  --outputs $(FLOW_DIR)/5_1_grt.odb $(UNMATCHED) 'GRT-0118' -- \
 	  $(OPENROAD) flow/scripts/route.tcl
 	@$(MAKE) --no-print-directory timing STAGE_DB=5_1_grt
 

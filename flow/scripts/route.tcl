@@ -48,16 +48,14 @@ check_placement -verbose
 # This route gets 30 iterations a round: with 10, the first run to GDS kept
 # one overflow here, a Metal2 jog at the upper right corner of u_ref_1 on a
 # trunk net, after three rounds that took the trunk rule off three nets.
-# Only this route decides the stage. The sixth run's first route above kept
-# 26 overflows on Metal4 over u_ref_1, which this one cleared, and the stage
-# had failed on the first route's warning.
-set final_report $flow_dir/reports/5_1_grt_final_congestion.rpt
-file delete $final_report
-global_route -congestion_report_file $final_report \
-  -congestion_iterations 30 -allow_congestion -verbose
-if {[file exists $final_report] && [file size $final_report] > 0} {
-  puts "Global routing overflow after repair: see $final_report"
-}
+# Only this route decides the stage, and it is not allowed congestion, so
+# that an overflow left after its iterations stops the stage. The sixth
+# run's first route above kept 26 overflows on Metal4 over u_ref_1, which
+# this one cleared, and the stage had failed on the first route's warning.
+# The congestion report file is no guide here: after the clean route it
+# still listed the first route's overflows.
+global_route -congestion_report_file $flow_dir/reports/5_1_grt_final_congestion.rpt \
+  -congestion_iterations 30 -verbose
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing
