@@ -98,7 +98,6 @@ proc is_leaf_buffer {inst} {
 
 set dbu [$block getDbUnitsPerMicron]
 set candidates {}
-set above_leaf_nets {}
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} {
     continue
@@ -121,53 +120,10 @@ foreach net [$block getNets] {
     incr sum_x $x
     incr sum_y $y
   }
-  if {$above_leaf && $loads > 0} {
-    dict set above_leaf_nets [$net getName] 1
-  }
   if {$above_leaf && $loads > 0 && $loads < 8} {
     lappend candidates [list $net [expr {$sum_x / $loads}] [expr {$sum_y / $loads}] $loads]
   }
 }
-
-# Nets two levels above the leaves, for the reference memories. Their read
-# into the correlator's bank mux was the worst path of the fifth run (+0.040
-# ns at slow, 6.8 ns of it in the memory), and a gate one level above the
-# leaves clocks its memory about 0.26 ns after the registers. One level
-# higher takes a leaf buffer's delay off that. Their inputs, written by the
-# loader, have several ns of setup to spare and get hold cells instead.
-set upper_candidates {}
-foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} {
-    continue
-  }
-  set loads 0
-  set sum_x 0
-  set sum_y 0
-  set upper 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output ""
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal]} { set output [$other getNet] }
-    }
-    if {![string match clkbuf_* [$inst getName]] || $output eq "" || $output eq "NULL"
-        || ![dict exists $above_leaf_nets [$output getName]]} {
-      set upper 0
-      break
-    }
-    incr loads
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  if {$upper && $loads > 0 && $loads < 8} {
-    lappend upper_candidates [list $net [expr {$sum_x / $loads}] [expr {$sum_y / $loads}] $loads]
-  }
-}
-puts "Tree nets one level above the leaves: [llength $candidates] with room, two levels: [llength $upper_candidates]"
 
 # Each gate first moves beside the clock pin of its memory, so that the
 # gated wire is short and the gate is hung on a net near the memory
@@ -188,10 +144,9 @@ detailed_placement
 
 foreach gate $memory_gates {
   lassign [$gate getLocation] gate_x gate_y
-  set list_name [expr {[string match u_core/u_ref_* [$gate getName]] ? "upper_candidates" : "candidates"}]
   set best {}
   set best_distance 1e12
-  foreach candidate [set $list_name] {
+  foreach candidate $candidates {
     lassign $candidate net x y loads
     set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
     if {$loads < 8 && $distance < $best_distance} {
@@ -204,8 +159,8 @@ foreach gate $memory_gates {
   }
   set net [lindex $best 0]
   [$gate findITerm CLK] connect $net
-  set index [lsearch -exact [set $list_name] $best]
-  lset $list_name $index 3 [expr {[lindex $best 3] + 1}]
+  set index [lsearch -exact $candidates $best]
+  lset candidates $index 3 [expr {[lindex $best 3] + 1}]
   puts [format "%s on %s, %.0f um from its leaf buffers" [$gate getName] [$net getName] [expr {double($best_distance) / $dbu}]]
 }
 
