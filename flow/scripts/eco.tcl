@@ -411,14 +411,14 @@ foreach net [$block getNets] {
 puts "ECO: $trunk_wires trunk nets routed again"
 global_route -end_incremental
 
-# Antennas
-# Each detailed route here takes 5 to 8 minutes, however few nets changed,
-# and the fifth run's ECO spent 6 of its 9 routes on diodes found after
-# routing. Diodes now go in on the global routes first, and a route after
-# the first is run only for what detailed routing still leaves.
-repair_antennas sg13g2_antennanp -ratio_margin 10
+# Antennas on the rerouted nets, two rounds at most, as after detailed
+# routing. Diodes put in on the global routes ahead of the first detailed
+# route would save most of these routes (six of the fifth run's nine), but
+# on the fifth run's database the route after them stopped with DRT-1231 (a
+# clock buffer's output without an access point).
 set route_args [list -output_drc $flow_dir/reports/${output}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+
 for {set round 1} {$round <= 2} {incr round} {
   if {![repair_antennas sg13g2_antennanp -ratio_margin 10]} {
     break
