@@ -43,6 +43,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# memory BIST with one macro output bit stuck; the bench binds into the
+# macro cells for it, which the main bench may not do
+[[extra_bench]]
+top = "hopeite_tb"
+files = ["tb/hopeite_tb.sv", "tb/hopeite_bist_faults.sv"]
+plusargs = ["+test=bistfail"]
+timescale = "1ns/1ps"
+
 # modes
 [[mode]]
 name = "func"

@@ -1333,6 +1333,93 @@ module hopeite_tb;
   endtask
 
   // Memory BIST from idle, then refused during traffic
+  // Macro faults for BIST
+  //
+  // Only the BIST fault run (+test=bistfail) compiles hopeite_bist_faults.sv,
+  // whose modules are bound into the macro cells and force one DOUT bit of the
+  // macro that fault_macro names. The other runs must not reach inside the
+  // design. A macro is found by its instance name, which the RTL and the flat
+  // netlists share (a netlist escapes the whole path, as in
+  // u_u_core.u_twid.u_sram), and a run without that file fails at the first
+  // macro.
+  localparam string MACRO_NAMES [12] = '{"u_tbuf_0", "u_tbuf_1", "u_tbuf_2", "u_tbuf_3", "u_twid",
+                                         "u_spec_0", "u_spec_1", "u_ref_0", "u_ref_1", "u_ref_2",
+                                         "u_ref_3", "u_trk"};
+  localparam logic [11:0] TWO_PORT = 12'b0000_0110_1111;
+  localparam logic [11:0] WIDE = 12'b1111_1000_0000;
+
+  int fault_macro = -1;
+  int fault_port = 0;
+  int fault_bit = 0;
+  logic fault_level = 1'b0;
+  int fault_hits = 0;
+
+  // BIST_FAIL bit of the macro instance at path, or -1
+  function automatic int macro_index(input string path);
+    string name;
+    for (int index = 0; index < 12; index++) begin
+      name = {MACRO_NAMES[index], ".u_sram."};
+      for (int at = 0; at + name.len() <= path.len(); at++)
+        if (path.substr(at, at + name.len() - 1) == name)
+          return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit fault_on(input int index, input int port, input int bit_index);
+    return fault_macro >= 0 && index == fault_macro && port == fault_port && bit_index == fault_bit;
+  endfunction
+
+  task automatic bist_run(input string what);
+    ctrl_write(32'h1 << BIST_START);
+    reg_expect(STATUS_ADDR, 32'h0000_000E, 32'h1 << BIST_BUSY, {what, ": BIST_BUSY, result cleared"});
+    check(irq === 1'b0, {what, ": irq low while BIST runs"});
+    status_wait(32'h1 << BIST_DONE, 32'h1 << BIST_DONE, 400000, {what, ": BIST_DONE"});
+  endtask
+
+  // One stuck DOUT bit on each macro in turn, then a run with none. The
+  // two-port macros alternate between port A and port B.
+  task automatic test_bistfail();
+    string what;
+    reg_write(IRQ_EN_ADDR, 32'h1 << IRQ_BIST);
+    for (int index = 0; index < 12; index++) begin
+      fault_port = TWO_PORT[index] ? index % 2 : 0;
+      fault_bit = (13 * index + 5) % (WIDE[index] ? 64 : 32);
+      fault_level = 1'((index >> 1) % 2);
+      what = $sformatf("%s %s_DOUT[%0d] stuck at %b", MACRO_NAMES[index], fault_port ? "B" : "A",
+                       fault_bit, fault_level);
+      fault_hits = 0;
+      fault_macro = index;
+      @(posedge core_clk);
+      check(fault_hits == 1, $sformatf("%s: forced in %0d macros", what, fault_hits));
+
+      // the last run with the BIST interrupt masked
+      if (index == 11)
+        reg_write(IRQ_EN_ADDR, 0);
+      bist_run(what);
+      reg_expect(STATUS_ADDR, 32'h0000_000F, (32'h1 << BIST_DONE) | 32'h1,
+                 {what, ": BIST_DONE without BIST_PASS"});
+      reg_expect(BIST_FAIL_ADDR, 32'hFFFF_FFFF, 32'h1 << index,
+                 {what, ": BIST_FAIL has this macro's bit alone"});
+      reg_expect(IRQ_STATUS_ADDR, 32'h1 << IRQ_BIST, 32'h1 << IRQ_BIST, {what, ": IRQ_STATUS.BIST set"});
+      if (index == 11) begin
+        check(irq === 1'b0, {what, ": irq low with IRQ_EN.BIST clear"});
+        reg_write(IRQ_EN_ADDR, 32'h1 << IRQ_BIST);
+        @(posedge core_clk);
+      end
+      check(irq === 1'b1, {what, ": irq high"});
+      fault_macro = -1;
+      reg_write(IRQ_STATUS_ADDR, 32'h1 << IRQ_BIST);
+      @(posedge core_clk);
+      check(irq === 1'b0, {what, ": irq low after the W1C"});
+    end
+
+    bist_run("no fault");
+    reg_expect(STATUS_ADDR, 32'h0000_000F, (32'h1 << BIST_DONE) | (32'h1 << BIST_PASS) | 32'h1,
+               "no fault: BIST passed after the failing runs");
+    reg_expect(BIST_FAIL_ADDR, 32'hFFFF_FFFF, 0, "no fault: BIST_FAIL 0");
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     logic [31:0] words[$];
@@ -1980,6 +2067,7 @@ module hopeite_tb;
       "workload": test_workload();
       "refload_spi": test_refload_spi();
       "bist": test_bist();
+      "bistfail": test_bistfail();
       "resets": test_resets();
       "errors": test_errors();
       "bigshift": test_bigshift();
