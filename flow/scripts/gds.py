@@ -244,6 +244,10 @@ def fill(region, name, tiles):
     return area
 
 
+def on_grid(value, step=um(0.005)):
+    return int(round(value / step)) * step
+
+
 def clear_intruders(numbers, name, forbidden, spacing=None, fill_spacing=0.42):
     """Delete every fill tile on these layers that overlaps a keep-out or, sized by spacing, a drawn shape,
     and every later tile that comes within fill_spacing of a tile kept before it."""
@@ -280,7 +284,14 @@ def clear_intruders(numbers, name, forbidden, spacing=None, fill_spacing=0.42):
     placements = {index: [] for index in fill_cells}
     for instance in top.each_inst():
         if instance.cell_index in placements:
-            placements[instance.cell_index].extend(instance.cell_inst.each_trans())
+            # A grid set in each piece of room puts tiles on any database
+            # unit, and the deck wants every shape on 5 nm (the first fill
+            # with such grids drew 212,000 off-grid tiles on Metal2 to
+            # Metal5). Every tile lies on 5 nm within its cell, so each
+            # placement is moved to the nearest 5 nm point.
+            placements[instance.cell_index].extend(
+                db.Trans(trans.rot, trans.is_mirror(), on_grid(trans.disp.x), on_grid(trans.disp.y))
+                for trans in instance.cell_inst.each_trans())
     removed = 0
     crowded = 0
     kept = db.Region()
