@@ -2,8 +2,9 @@
 //
 // The bench drives the ADC, trigger and SPI pins of hopeite_chip from the case
 // files in tests/cases/, and checks every result frame byte against the model's
-// frames.hex. Sweeps are triggered only once the chip should be armed, timed
-// from the switch outputs (or from the crossing count when only one fiber runs).
+// frames.hex or against a frame that the bench works out itself. Sweeps are
+// triggered only once the chip should be armed, timed from the switch outputs
+// (or from the crossing count when only one fiber runs).
 `timescale 1ns/1ps
 
 module hopeite_tb;
@@ -568,11 +569,37 @@ module hopeite_tb;
   logic [7:0] fiber_frame [8][FRAME_BYTES];
   longint res_edges = 0;
 
+  // Frames that the bench writes itself, entered with a negative frame
+  // number: a reference sweep's frame, and the first frame of a sweep against
+  // a reference taken from the same sweep, where every segment peaks at lag 0
+  // with equal neighbours and reads exactly 0 from a window at -8.
+  localparam int OWN_REFERENCE = -1;
+  localparam int OWN_ZERO = -2;
+
+  function automatic logic [7:0] own_byte(input int kind, input int index);
+    int field;
+    if (index == 0)
+      return 8'hA5;
+    if (index == 1)
+      return kind == OWN_REFERENCE ? 8'h08 : 8'h00;
+    if (index < 4 || kind == OWN_REFERENCE)
+      return 8'h00;
+    field = (index - 4) % 4;
+    if (field == 2)
+      return 8'hF8;
+    if (field == 3)
+      return (index - 4) / 4 == case_base_seg ? 8'h19 : 8'h11;
+    return 8'h00;
+  endfunction
+
   // expected byte: the model's, with the bench's sequence number and the
   // fiber that the sweep was actually run on
   function automatic logic [7:0] expected_byte(input expected_t entry, input int index);
     logic [7:0] value;
-    value = frame_byte(entry.frame, index);
+    if (entry.frame < 0)
+      value = own_byte(entry.frame, index);
+    else
+      value = frame_byte(entry.frame, index);
     if (index == 1)
       value[2:0] = 3'(entry.fiber);
     if (index == 2)
@@ -822,6 +849,7 @@ module hopeite_tb;
 
   bit sweep_live = 1'b0;
   int live_sweep = 0;
+  int own_kind = 0;
   longint trigger_cycle = 0;
   longint rearm_cycle = -1;
 
@@ -894,7 +922,7 @@ module hopeite_tb;
     live_sweep = sweep;
     sweep_live = 1'b1;
     if (expect_frame && !sweep_drop[sweep]) begin
-      entry.frame = sweep_frame[sweep];
+      entry.frame = own_kind < 0 ? own_kind : sweep_frame[sweep];
       entry.sweep = sweep;
       entry.fiber = sweep_fiber[sweep];
       expected_frames.push_back(entry);
@@ -982,6 +1010,231 @@ module hopeite_tb;
   function automatic int record_p(input int segment);
     return int'($signed(last_frame[6 + 4 * segment]));
   endfunction
+
+  // Spectrum model
+  //
+  // Capture, transforms, magnitudes and means of one sweep in adc_mem, bit for
+  // bit, up to the reference that a reference sweep stores.
+
+  int model_re [1024];
+  int model_im [1024];
+  int model_ref [32][32];
+
+  function automatic int sat16(input longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return int'(value);
+  endfunction
+
+  function automatic int bit_reverse(input int value, input int bits);
+    int result;
+    result = 0;
+    for (int b = 0; b < bits; b++)
+      result = (result << 1) | ((value >> b) & 1);
+    return result;
+  endfunction
+
+  // W2048^k as (C, S) for 0 <= k < 1024
+  task automatic twiddle_of(input int k, output longint c, output longint s);
+    int low;
+    low = k % 512;
+    if (low == 0) begin
+      c = 32768;
+      s = 0;
+    end else if (low <= 256) begin
+      c = longint'(twiddle[low - 1][15:0]);
+      s = longint'(twiddle[low - 1][31:16]);
+    end else begin
+      c = longint'(twiddle[511 - low][31:16]);
+      s = longint'(twiddle[511 - low][15:0]);
+    end
+    if (k >= 512) begin
+      longint swap;
+      swap = c;
+      c = -s;
+      s = swap;
+    end
+  endtask
+
+  task automatic butterfly(input int ar, input int ai, input int br, input int bi, input int k,
+                           input bit halve, output int top_re, output int top_im,
+                           output int bottom_re, output int bottom_im);
+    longint c;
+    longint s;
+    longint dr;
+    longint di;
+    longint bias;
+    twiddle_of(k, c, s);
+    if (halve) begin
+      top_re = sat16((ar + br + 1) >>> 1);
+      top_im = sat16((ai + bi + 1) >>> 1);
+    end else begin
+      top_re = sat16(ar + br);
+      top_im = sat16(ai + bi);
+    end
+    dr = ar - br;
+    di = ai - bi;
+    bias = longint'(1) << (14 + halve);
+    bottom_re = sat16((dr * c + di * s + bias) >>> (15 + halve));
+    bottom_im = sat16((di * c - dr * s + bias) >>> (15 + halve));
+  endtask
+
+  function automatic int magnitude(input int re, input int im);
+    int a;
+    int b;
+    int blend;
+    a = re < 0 ? -re : re;
+    b = im < 0 ? -im : im;
+    if (b > a) begin
+      blend = a;
+      a = b;
+      b = blend;
+    end
+    blend = a - (a >> 3) + (b >> 1);
+    return blend > a ? blend : a;
+  endfunction
+
+  // model_ref[g][m] of a sweep in adc_mem: capture, long transform, real
+  // split, segment transforms, magnitudes and means
+  task automatic spectrum_model(input int sweep, input logic [15:0] scale);
+    int points [CROSSINGS];
+    int split_re [1024];
+    int split_im [1024];
+    int seg_re [32];
+    int seg_im [32];
+    int spectrum [32];
+    int count;
+    int base;
+    int a_prev;
+    int a_now;
+    int m_prev;
+    int m_now;
+    int num;
+    int den;
+    int span;
+    int mean;
+
+    count = 0;
+    base = sweep * SWEEP_SAMPLES;
+    for (int n = 1; n < SWEEP_SAMPLES && count < CROSSINGS; n++) begin
+      a_prev = int'($signed(adc_mem[base + n - 1][13:0]));
+      a_now = int'($signed(adc_mem[base + n][13:0]));
+      m_prev = int'($signed(adc_mem[base + n - 1][29:16]));
+      m_now = int'($signed(adc_mem[base + n][29:16]));
+      if ((a_prev < 0) != (a_now < 0)) begin
+        num = a_prev < 0 ? -a_prev : a_prev;
+        den = num + (a_now < 0 ? -a_now : a_now);
+        points[count] = int'($signed(16'((m_prev << 2) + (((m_now - m_prev) * ((256 * num) / den)) >>> 6))));
+        count++;
+      end
+    end
+    if (count != CROSSINGS)
+      fail($sformatf("spectrum model: sweep %0d has %0d crossings", sweep, count));
+
+    for (int i = 0; i < 1024; i++) begin
+      model_re[i] = points[2 * i];
+      model_im[i] = points[2 * i + 1];
+    end
+    for (int stage = 0; stage < 10; stage++) begin
+      span = 512 >> stage;
+      for (int i = 0; i < 1024; i++)
+        if ((i & span) == 0)
+          butterfly(model_re[i], model_im[i], model_re[i + span], model_im[i + span],
+                    (i % span) << (stage + 1), scale[stage],
+                    model_re[i], model_im[i], model_re[i + span], model_im[i + span]);
+    end
+
+    for (int k = 0; k < 1024; k++) begin
+      int at;
+      int mirror;
+      longint er;
+      longint ei;
+      longint fr;
+      longint fi;
+      longint c;
+      longint s;
+      longint bias;
+      at = bit_reverse(k, 10);
+      mirror = bit_reverse((1024 - k) % 1024, 10);
+      er = model_re[at] + model_re[mirror];
+      ei = model_im[at] - model_im[mirror];
+      fr = model_re[at] - model_re[mirror];
+      fi = model_im[at] + model_im[mirror];
+      twiddle_of(k, c, s);
+      bias = longint'(1) << (14 + scale[10]);
+      split_re[at] = sat16((32768 * er - s * fr + c * fi + bias) >>> (15 + scale[10]));
+      split_im[at] = sat16((32768 * ei - s * fi - c * fr + bias) >>> (15 + scale[10]));
+    end
+
+    for (int g = 0; g < 32; g++) begin
+      for (int n = 0; n < 32; n++) begin
+        seg_re[n] = split_re[bit_reverse(32 * g + n, 10)];
+        seg_im[n] = split_im[bit_reverse(32 * g + n, 10)];
+      end
+      for (int stage = 0; stage < 5; stage++) begin
+        span = 16 >> stage;
+        for (int n = 0; n < 32; n++)
+          if ((n & span) == 0)
+            butterfly(seg_re[n], seg_im[n], seg_re[n + span], seg_im[n + span],
+                      64 * ((n % span) << stage), scale[11 + stage],
+                      seg_re[n], seg_im[n], seg_re[n + span], seg_im[n + span]);
+      end
+      mean = 0;
+      for (int m = 0; m < 32; m++) begin
+        spectrum[m] = magnitude(seg_re[bit_reverse(m, 5)], seg_im[bit_reverse(m, 5)]);
+        mean += spectrum[m];
+      end
+      mean = mean >> 5;
+      for (int m = 0; m < 32; m++)
+        model_ref[g][m] = sat16(spectrum[m] - mean);
+    end
+  endtask
+
+  // A fiber's stored reference against model_ref
+  task automatic reference_check(input int fiber, input string what);
+    logic [31:0] words[$];
+    logic [31:0] word;
+    int value;
+    int errors;
+    spi_read(REFERENCE_ADDR + 16'(2 * (512 * (fiber >> 1) + 256 * (fiber % 2))), 512, words);
+    errors = 0;
+    for (int g = 0; g < 32; g++)
+      for (int m = 0; m < 32; m++) begin
+        word = words[2 * (8 * g + m / 4) + (m % 4) / 2];
+        value = int'($signed(word[16 * (m % 2) +: 16]));
+        if (value != model_ref[g][m]) begin
+          if (errors < 8)
+            $display("  reference of fiber %0d, segment %0d, value %0d: %0d, model %0d", fiber, g, m,
+                     value, model_ref[g][m]);
+          errors++;
+        end
+      end
+    check(errors == 0, $sformatf("%s: %0d of 1,024 reference values differ from the spectrum model",
+                                 what, errors));
+  endtask
+
+  // After the flat start aux flips between +1000 and -1000 every two samples,
+  // so every crossing has t = 128 and s_k = 2 (m[n-1] + m[n]). Main is 0
+  // except around crossing 1, which gives s_1 = height: an impulse in the
+  // imaginary part of the first complex point.
+  localparam int IMPULSE_SLOT = MAX_SWEEPS - 1;
+
+  task automatic impulse_sweep(input int slot, input int height);
+    logic [13:0] aux;
+    logic [13:0] main;
+    for (int n = 0; n < SWEEP_SAMPLES; n++) begin
+      aux = (n < 16 || ((n - 16) / 2) % 2 == 1) ? 14'sd1000 : -14'sd1000;
+      main = (n == 17 || n == 18) ? 14'(height / 4) : 14'd0;
+      adc_mem[slot * SWEEP_SAMPLES + n] = {2'b00, main, 2'b00, aux};
+    end
+    sweep_fiber[slot] = 0;
+    sweep_ref[slot] = 1'b1;
+    sweep_drop[slot] = 1'b0;
+    sweep_frame[slot] = -1;
+    sweep_end[slot] = crossing_end(slot);
+  endtask
 
   // Tests
 
@@ -1082,6 +1335,30 @@ module hopeite_tb;
     sweep_run(2);
     run_stop();
     check(frames_seen == case_frames, "fraction frames equal to the model");
+
+    // Impulse reference without halving, read back against the spectrum model.
+    // The long transform turns the impulse into 64j at every bin, so the split
+    // rounds a known product 128 C[k] for each of the 1,024 bins.
+    impulse_sweep(IMPULSE_SLOT, 64);
+    spectrum_model(IMPULSE_SLOT, 16'h0000);
+    reg_write(SCALE_ADDR, 32'h0);
+    own_kind = OWN_REFERENCE;
+    ctrl_write(32'h3);
+    sweep_run(IMPULSE_SLOT);
+    run_stop();
+    reference_check(0, "impulse at s_1 with SCALE 0");
+
+    // At the reset SCALE the segment means are near 20 LSB and a peak is only
+    // a few thousand, yet a sweep against its own reference still reads 0.
+    reg_write(SCALE_ADDR, 32'hFFFF);
+    ctrl_write(32'h3);
+    sweep_run(0);
+    own_kind = OWN_ZERO;
+    sweep_run(0);
+    run_stop();
+    own_kind = 0;
+    check(frames_seen == case_frames + 3,
+          "SCALE 0xFFFF: sweep 0 against its own reference reads 0 in every segment");
   endtask
 
   task automatic test_clipped();
@@ -2047,6 +2324,7 @@ module hopeite_tb;
       "refload_spi": watchdog_us = 6000;
       "resets": watchdog_us = 4000;
       "fibers8": watchdog_us = 4000;
+      "fraction": watchdog_us = 5000;
       default: watchdog_us = 2500;
     endcase
     fork
