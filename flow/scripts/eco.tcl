@@ -343,37 +343,45 @@ proc buffer_single_load_nets {slack_limit min_length buffer_cell} {
 # whose clock-to-output is far longer than the buffer; the hold repair
 # below sees the rest. At most max_count registers, the worst first.
 proc skew_capture_registers {slack_limit launch_limit hold_limit max_count tag} {
-  set block [ord::get_db_block]
-  # the paths are read in full first: each insert_buffer frees them
-  set chosen {}
+  # The paths are read in full first, since each insert_buffer frees them.
+  # Registers are taken as timer objects: their names hold brackets, which
+  # get_pins would read as a pattern and the database escapes.
+  set candidates {}
   set done {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_limit -sort_by_slack] {
     set endpoint [get_property $path endpoint]
     if {[get_property $endpoint is_port]} { continue }
-    set inst_name [get_full_name [get_cells -of_objects $endpoint]]
+    set cell [get_cells -of_objects $endpoint]
+    set inst_name [get_full_name $cell]
     if {[dict exists $done $inst_name]} { continue }
-    dict set done $inst_name [get_property $path slack]
+    dict set done $inst_name 1
+    lappend candidates [list $cell $inst_name [get_property $path slack]]
   }
-  dict for {inst_name slack} $done {
+  set chosen {}
+  foreach candidate $candidates {
     if {[llength $chosen] >= $max_count} { break }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} { continue }
-    set clock_pin [get_pins -quiet $inst_name/CLK]
+    lassign $candidate cell inst_name slack
+    # memories have no pin of that name
+    set clock_pin ""
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} { set clock_pin $pin }
+    }
     if {$clock_pin eq ""} { continue }
     set onward [lindex [find_timing_paths -path_delay max -from $clock_pin] 0]
     set onward_slack [expr {$onward eq "" ? "none" : [get_property $onward slack]}]
     if {$onward_slack ne "none" && $onward_slack < $launch_limit} { continue }
     # the later clock eats into hold at every data pin of the register,
     # scan input included, and the fast corner is not loaded here
-    set hold [lindex [find_timing_paths -path_delay min -to [get_cells $inst_name]] 0]
-    if {$hold ne "" && [get_property $hold slack] < $hold_limit} { continue }
-    lappend chosen [list $inst_name $slack $onward_slack]
+    set hold [lindex [find_timing_paths -path_delay min -to $cell] 0]
+    set hold_slack [expr {$hold eq "" ? "none" : [get_property $hold slack]}]
+    if {$hold_slack ne "none" && $hold_slack < $hold_limit} { continue }
+    lappend chosen [list $clock_pin $inst_name $slack $onward_slack $hold_slack]
   }
   set count 0
   foreach entry $chosen {
-    lassign $entry inst_name slack onward_slack
-    puts [format "useful skew: %s, %.3f ns in, %s ns onward" $inst_name $slack $onward_slack]
-    buffer_clock_pin [get_pins $inst_name/CLK] skew_clock_buffer_${tag}_$count skew_clock_net_${tag}_$count
+    lassign $entry clock_pin inst_name slack onward_slack hold_slack
+    puts [format "useful skew: %s, setup %.3f ns, onward %s ns, hold %s ns" $inst_name $slack $onward_slack $hold_slack]
+    buffer_clock_pin $clock_pin skew_clock_buffer_${tag}_$count skew_clock_net_${tag}_$count
     incr count
   }
   return $count
