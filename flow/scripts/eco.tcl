@@ -166,7 +166,9 @@ puts "result ports: $delay_cells delay cells"
 # centre of two such registers of one net left one of them at 239 ps at
 # typical in the fifth run, so each register gets its own. The registers' clock arrives one buffer
 # later; the hold repair below and the later passes see it.
-proc buffer_far_clock_pins {slew_limit tag} {
+proc buffer_far_clock_pins {slew_limit} {
+  set block [ord::get_db_block]
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
   set far {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $slew_limit} { continue }
@@ -176,47 +178,39 @@ proc buffer_far_clock_pins {slew_limit tag} {
   }
   set count 0
   foreach pin $far {
-    puts [format "clock pin %s: slew %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
-    buffer_clock_pin $pin far_clock_buffer_${tag}_$count far_clock_net_${tag}_$count
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set net_name [$net getName]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} {
+      error "clock net $net_name has no driving cell"
+    }
+    puts [format "clock pin %s on %s: slew %.3f ns" [get_full_name $pin] $net_name [get_property $pin slew_max]]
+    lassign [$iterm getAvgXY] - x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name far_clock_buffer_$count -net_name far_clock_net_$count
+    # A leaf net whose registers all went behind such buffers now feeds
+    # buffers only, so it is a trunk net of the tree and takes the trunk
+    # rule (the fifth run's layout check found two such nets without it).
+    set only_buffers 1
+    foreach other [$net getITerms] {
+      set master [[[$other getInst] getMaster] getName]
+      if {[$other isInputSignal] && ![string match sg13g2_antenna* $master] && ![regexp {^sg13g2_(buf|inv)_} $master]} {
+        set only_buffers 0
+      }
+    }
+    if {$only_buffers && $trunk_rule ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $trunk_rule
+      puts "clock net $net_name now feeds buffers only: trunk rule"
+    }
     incr count
   }
   return $count
-}
-
-# A buffer of the leaf buffer's kind beside one register clock pin, driven
-# from the pin's net
-proc buffer_clock_pin {pin buffer_name net_name} {
-  set block [ord::get_db_block]
-  set trunk_rule [$block findNonDefaultRule clock_trunk]
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  set net_name_before [$net getName]
-  set driver ""
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} { set driver [$other getInst] }
-  }
-  if {$driver eq ""} {
-    error "clock net $net_name_before has no driving cell"
-  }
-  lassign [$iterm getAvgXY] - x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pin \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $buffer_name -net_name $net_name
-  # A leaf net whose registers all went behind such buffers now feeds
-  # buffers only, so it is a trunk net of the tree and takes the trunk
-  # rule (the fifth run's layout check found two such nets without it).
-  set only_buffers 1
-  foreach other [$net getITerms] {
-    set master [[[$other getInst] getMaster] getName]
-    if {[$other isInputSignal] && ![string match sg13g2_antenna* $master] && ![regexp {^sg13g2_(buf|inv)_} $master]} {
-      set only_buffers 0
-    }
-  }
-  if {$only_buffers && $trunk_rule ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
-    $net setNonDefaultRule $trunk_rule
-    puts "clock net $net_name_before now feeds buffers only: trunk rule"
-  }
 }
 
 # insert_buffer -load_pins legalizes the new cell at once, and crashed with
@@ -225,7 +219,7 @@ proc buffer_clock_pin {pin buffer_name net_name} {
 # database instead left the estimator inconsistent (EST-0104)
 if {$corner eq "slow"} {
   check_placement
-  puts "far clock pins: [buffer_far_clock_pins 0.3 $output] buffers"
+  puts "far clock pins: [buffer_far_clock_pins 0.3] buffers"
 }
 
 # Slew and load
@@ -330,63 +324,6 @@ proc buffer_single_load_nets {slack_limit min_length buffer_cell} {
   return $count
 }
 
-# Useful skew
-# The reference read reaches the correlator's loader registers from a
-# memory whose clock arrives 0.5 to 0.7 ns after theirs (its gate hangs on a
-# long wire, u_ref_0 3.50 ns against 2.80 ns at global route), and repair
-# stops there: in the sixth run's second slow pass at -0.055 ns on
-# ref_word_data[17], whose own paths onward had +5.5 ns. A register still
-# short of the limit after repair, with at least launch_limit of slack on
-# every path that it launches and hold_limit of hold slack at this corner
-# on every path into it, gets its clock one buffer later (about 0.13 ns at
-# slow). The loader's registers take their data from the memory outputs,
-# whose clock-to-output is far longer than the buffer; the hold repair
-# below sees the rest. At most max_count registers, the worst first.
-proc skew_capture_registers {slack_limit launch_limit hold_limit max_count tag} {
-  # The paths are read in full first, since each insert_buffer frees them.
-  # Registers are taken as timer objects: their names hold brackets, which
-  # get_pins would read as a pattern and the database escapes.
-  set candidates {}
-  set done {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_limit -sort_by_slack] {
-    set endpoint [get_property $path endpoint]
-    if {[get_property $endpoint is_port]} { continue }
-    set cell [get_cells -of_objects $endpoint]
-    set inst_name [get_full_name $cell]
-    if {[dict exists $done $inst_name]} { continue }
-    dict set done $inst_name 1
-    lappend candidates [list $cell $inst_name [get_property $path slack]]
-  }
-  set chosen {}
-  foreach candidate $candidates {
-    if {[llength $chosen] >= $max_count} { break }
-    lassign $candidate cell inst_name slack
-    # memories have no pin of that name
-    set clock_pin ""
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} { set clock_pin $pin }
-    }
-    if {$clock_pin eq ""} { continue }
-    set onward [lindex [find_timing_paths -path_delay max -from $clock_pin] 0]
-    set onward_slack [expr {$onward eq "" ? "none" : [get_property $onward slack]}]
-    if {$onward_slack ne "none" && $onward_slack < $launch_limit} { continue }
-    # the later clock eats into hold at every data pin of the register,
-    # scan input included, and the fast corner is not loaded here
-    set hold [lindex [find_timing_paths -path_delay min -to $cell] 0]
-    set hold_slack [expr {$hold eq "" ? "none" : [get_property $hold slack]}]
-    if {$hold_slack ne "none" && $hold_slack < $hold_limit} { continue }
-    lappend chosen [list $clock_pin $inst_name $slack $onward_slack $hold_slack]
-  }
-  set count 0
-  foreach entry $chosen {
-    lassign $entry clock_pin inst_name slack onward_slack hold_slack
-    puts [format "useful skew: %s, setup %.3f ns, onward %s ns, hold %s ns" $inst_name $slack $onward_slack $hold_slack]
-    buffer_clock_pin $clock_pin skew_clock_buffer_${tag}_$count skew_clock_net_${tag}_$count
-    incr count
-  }
-  return $count
-}
-
 # Setup
 # Until the flow read its extraction back from SPEF, its own reports
 # showed setup met, and the memory read paths reached sign-off 1 ns short
@@ -408,7 +345,6 @@ if {$corner eq "slow"} {
   report_tns
   set count [buffer_single_load_nets 0.2 150 sg13g2_buf_4]
   puts "setup: $count buffers at weak drivers of long single-load nets"
-  puts "setup: [skew_capture_registers 0.05 1.0 0.3 128 $output] clock buffers for useful skew"
   repair_timing -setup -setup_margin 0.2 -skip_pin_swap
 }
 
