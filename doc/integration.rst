@@ -9,11 +9,11 @@ This note collects what a board designer and a test engineer need. Ports,
 registers and the result frame are specified in the interface document
 (Hopeite-OFDR interface specification), which this note does not repeat.
 
-The design is not signed off. Every figure below comes from the fifth run
-(runs, fifth run: electrical, clock and fill repairs, and the widened VDD
-ring), which ran the flow at commits c3c9f4a and 4fc5b55 and took the
-stages up to detailed routing from the fourth run. Where a figure comes from
-somewhere else, that is said next to it.
+The design is not signed off. Every figure below comes from the sixth run
+(runs, sixth run: the whole flow from a clean checkout, with the closure
+fixes), one ``make signoff`` from a clean checkout of commit 9607cda, and
+from ``make reports`` and ``make handoff`` on its database. Where a figure
+comes from somewhere else, that is said next to it.
 
 Supplies
 --------
@@ -31,17 +31,17 @@ The pad instance is ``u_pad_<name>``, and the edge letter is part of the
 name. VDD and VSS feed a core ring on TopMetal1 and TopMetal2. The IR
 figures below assume that all six VDD and all six VSS pads are bonded.
 
-Core power and static IR drop of the fifth run (signoff power and ir at the
+Core power and static IR drop of the sixth run (signoff power and ir at the
 typical corner, each mode on its own bench run; the bar is 1.6% for each
 case):
 
 ========================= ========= ============ ============
 case                      power     VDD drop     VSS drop
 ========================= ========= ============ ============
-operation (workload run)  102.8 mW  0.711%       0.591%
-memory BIST               147.5 mW  1.000%       0.808%
-scan shift at 25 MHz      64.3 mW   0.328%       0.264%
-at-speed capture          289.7 mW  1.488%       1.198%
+operation (workload run)  101.9 mW  0.715%       0.586%
+memory BIST               147.1 mW  0.991%       0.799%
+scan shift at 25 MHz      60.8 mW   0.306%       0.246%
+at-speed capture          289.7 mW  1.451%       1.164%
 ========================= ========= ============ ============
 
 The figures cover the core alone. The pads' own current was left out, and
@@ -57,7 +57,7 @@ edge, with corner cells and pad fillers between them. Each I/O cell carries a
 edge. The seal ring runs 32.2 um to 36.4 um inside the die edge. Pads are
 numbered counterclockwise from the north end of the west edge, and their
 bond pads are evenly pitched along each edge. The centres below are in die
-coordinates with the origin at the southwest corner, read from the fifth
+coordinates with the origin at the southwest corner, read from the sixth
 run's final database.
 
 ===== ====== ===================== ===================================================================
@@ -114,7 +114,7 @@ in each clock domain, so core_clk and adc_clk must be running when rst_n
 rises. The first SPI frame may start 200 ns after rst_n rises. While
 rst_n is low, sw_en, res_valid, irq, spi_miso, res_data and sw_sel are 0 and
 res_clk is low. ``make reset-x`` found no output at X or Z from reset on, on
-the fifth run's final netlist and on the RTL.
+the sixth run's final netlist and on the RTL.
 
 The two command resets (CTRL.DP_RESET and CTRL.ADC_RESET) are self-timed
 and also need adc_clk running. The SPI logic is reset while spi_cs_n is
@@ -128,26 +128,26 @@ Budgets are given at the pads. The constraint column names the commands
 that hold them in the functional and BIST modes (flow/sdc/func.sdc and
 bist.sdc, which source mission.tcl and async.tcl). flow/sdc/electrical.tcl
 adds 0.26 ns of setup and 0.05 ns of hold uncertainty and a 5% derate in
-every mode. Slack is the fifth run's worst at
+every mode. Slack is the sixth run's worst at
 any of the slow, typical and fast corners (signoff, slack check).
 
 =============== =========================================== ============================= ================= ================
 interface       requirement at the pads                     constraint                    setup slack       hold slack
 =============== =========================================== ============================= ================= ================
-ADC             adc_main and adc_aux change 1.5 ns to       set_input_delay -max 8.0      +8.076 ns         +0.502 ns
-                8.0 ns after the rising edge of adc_clk;    -min 1.5 against adc_clk      (adc_main[8],     (adc_main[3],
+ADC             adc_main and adc_aux change 1.5 ns to       set_input_delay -max 8.0      +7.950 ns         +0.497 ns
+                8.0 ns after the rising edge of adc_clk;    -min 1.5 against adc_clk      (adc_main[7],     (adc_main[12],
                 the chip samples on the next rising edge                                  slow)             slow)
-result port     res_data and res_valid change on the        set_output_delay -max 7.8     +6.487 ns         +0.041 ns
-                rising edge of res_clk; the receiver        -min 0.0 against res_clk,     (res_valid,       (res_data[7],
+result port     res_data and res_valid change on the        set_output_delay -max 7.8     +6.224 ns         +0.002 ns
+                rising edge of res_clk; the receiver        -min 0.0 against res_clk,     (res_data[3],     (res_data[7],
                 samples them on the next rising edge with   a clock generated on the      slow)             fast)
                 at most 7.8 ns setup and 0 ns hold          port
-SPI inputs      spi_mosi and spi_cs_n change within 20 ns   set_input_delay -max 20.0     +27.642 ns        +0.180 ns
-                after a rising edge of spi_sclk (mode 0)    -min 0.0 against spi_sclk     (spi_mosi, slow)  (spi_mosi, fast)
-SPI output      spi_miso is launched on a rising edge of    set_output_delay -max 20.0    +21.204 ns        +2.424 ns
+SPI inputs      spi_mosi and spi_cs_n change within 20 ns   set_input_delay -max 20.0     +26.464 ns        +0.164 ns
+                after a rising edge of spi_sclk (mode 0)    -min 0.0 against spi_sclk     (spi_cs_n, slow)  (spi_mosi, fast)
+SPI output      spi_miso is launched on a rising edge of    set_output_delay -max 20.0    +21.403 ns        +2.412 ns
                 spi_sclk and sampled by the master on the   -min 0.0 against spi_sclk     (slow)            (fast)
                 next rising edge
-switch, irq     sw_sel, sw_en and irq are levels, read long set_max_delay 8.68 to the     +2.318 ns         not checked
-                after they change                           ports, no hold check          (sw_sel[0], slow)
+switch, irq     sw_sel, sw_en and irq are levels, read long set_max_delay 8.68 to the     +1.411 ns         not checked
+                after they change                           ports, no hold check          (sw_en, slow)    
 sweep_trig      asynchronous, synchronized in the chip      set_max_delay 8.68, no hold   not a budget      not checked
 =============== =========================================== ============================= ================= ================
 
@@ -178,32 +178,33 @@ with test_mode at 0 followed by an rst_n pulse.
 
 While shifting, the tester changes scan_in and scan_en 0 ns to 10 ns after
 a rising edge of core_clk at the pins, and reads scan_out 10 ns before the
-next one. In the fifth run shift met setup with +1.383 ns at the slow corner
-and hold with +0.038 ns at the fast corner, scan_in hold with +0.599 ns and
-scan_out hold with +2.679 ns (both fast). Capture uses one core_clk period
-of 8.68 ns with scan_en low and met setup with +0.040 ns (slow). The other
-inputs are held steady by the tester between shift and capture, and are
+next one. In the sixth run shift met setup with +0.247 ns at the slow corner
+(recovery; +1.411 ns on data) and hold with +0.0025 ns at the fast corner,
+scan_in and scan_en hold with +0.135 ns and scan_out hold with +2.732 ns
+(both fast). Capture uses one core_clk period of 8.68 ns with scan_en low
+and missed setup by 0.067 ns (slow) on the reference read, as operation
+did. The other inputs are held steady by the tester between shift and capture, and are
 bounded to one core period with no hold check.
 
 The four chains were stitched after placement, balanced and ordered by
 location (a serpentine over 50 um bands from south to north), so chain 0
 covers the south of the core and chain 3 the north. None inverts, none
 needs a lockup latch, and there is no falling-edge flip-flop. Chain n runs
-from scan_in[n] to scan_out[n]. The lengths are from the placement log (the
-fourth run's placement, which the fifth kept) and were traced again in the
-fifth run's final netlist by ``make scan-flush``, which shifted 256 bits
-through each chain with no mismatch:
+from scan_in[n] to scan_out[n]. The lengths and last flops are from the
+placement log of the sixth run, the first flops were traced from the scan_in
+pads in its final netlist, and ``make scan-flush`` shifted 256 bits through
+each chain of that netlist with no mismatch:
 
 ===== ====== ======================================== ========================================
 chain flops  first flop, after scan_in                last flop, before scan_out
 ===== ====== ======================================== ========================================
-0     1,963  u_core/u_twid/dout[26]                   u_core/u_capture/u_divider/tag[0][81]
-1     1,963  u_core/u_capture/u_divider/tag[0][44]    u_core/u_regs/drop_count[0]
-2     1,963  u_core/u_regs/cfg_scale[5]               u_core/u_trk/dout[0]
-3     1,963  u_core/u_trk/dout[22]                    u_core/u_corr/reference_ring[2][40]
+0     1,959  u_core/u_tbuf_2/b_dout[25]               u_core/u_capture/u_fifo/storage[0][20]
+1     1,959  u_core/u_capture/u_fifo/storage[7][7]    u_core/u_corr/partial_end
+2     1,959  u_core/u_result/records[1][6]            u_core/u_track/trk_din[13]
+3     1,959  u_core/u_track/trk_din[11]               u_core/u_corr/reference_ring[10][13]
 ===== ====== ======================================== ========================================
 
-That is all 7,852 flip-flops of the chip. Flop names are given without the
+That is all 7,836 flip-flops of the chip. Flop names are given without the
 suffix that synthesis appends (``$_DFF_P_`` and the like). The full order
 of each chain is in the netlist, where each flop's SCD pin is driven by the
 Q of the one before it.
@@ -250,22 +251,27 @@ bits 10:7   u_ref_0 to 3       RM_IHPSG13_1P_512x64_c2_bm_bist
 bit 11      u_trk              RM_IHPSG13_1P_256x64_c2_bm_bist
 =========== ================== =================================
 
-On the fifth run's final netlist the bench's BIST run (``signoff``,
-gatesim, run test=bist, from three random starts and from all ones, zero
-delay with the kit's memory models) passed. It starts BIST by that SPI
-write, reads STATUS 0x0000000D, BIST_FAIL 0 and IRQ_STATUS.BIST over SPI,
-and sees irq rise. From the BIST_START write to the STATUS read that showed
-BIST_DONE it counted at most 10,717 core cycles (93.0 us), polling
-included. The capture run repeats BIST after scan shifting, over memories
-left with scan data, and passed in at most 11,163 cycles. The bench has no
-run in which a macro fails, so a BIST_FAIL bit set, and BIST_PASS clear,
-have not been seen in simulation.
+On the sixth run's final netlist the bench's BIST run (``signoff``,
+gatesim, run test=bist, zero delay with the kit's memory models) passed, from three random starts and from all ones.
+It starts BIST by that SPI write, reads STATUS 0x0000000D, BIST_FAIL 0 and
+IRQ_STATUS.BIST over SPI, and sees irq rise. From the BIST_START write to
+the STATUS read that showed BIST_DONE it counted at most 10,717 core cycles
+(93.0 us) in the fifth run, polling included. The capture run repeats BIST
+after scan shifting, over memories left with scan data.
+
+A separate bench run, test=bistfail (``signoff``, extra bench on the RTL),
+holds one output bit of one macro at a time stuck, at 0 or at 1, on port A
+or B, all twelve macros in turn. Each BIST run must end with BIST_DONE set
+and BIST_PASS clear, BIST_FAIL holding that macro's bit alone, and
+IRQ_STATUS.BIST set; the last one runs with IRQ_EN.BIST clear and checks
+that irq stays low. The run forces the macros' DOUT pins from inside the
+macro cells, so it stays out of the main bench. It passes on the RTL (sixth run).
 
 Process monitor square
 ----------------------
 
 The northeast corner of the core is kept for the process monitor. In the
-fifth run's final database it spans from (2,347.20, 2,344.10) um to
+sixth run's final database it spans from (2,347.20, 2,344.10) um to
 (2,630.88, 2,630.88) um, die coordinates, which is 283.68 um by 286.78 um
 with its north and east edges on the core boundary. The floorplan script
 derives it from one eighth of the core side (283.5 um), rounded outward to
@@ -273,7 +279,7 @@ the site grid on the west and to a row boundary on the south. Its blockages
 start 0.5 um above that boundary, so that the Metal1 rail of the row below
 stays whole.
 
-In the fifth run the square holds the following.
+In the sixth run the square holds the following.
 
 - There is no standard cell and no row. A placement blockage covers the
   square, and the rows end at its west edge.
@@ -318,51 +324,40 @@ manifest.txt                       generated list of the files with their size, 
                                    source run, stage log time and commit
 ================================== ==========================================================
 
-No run of the flow has built the hand-off folder yet. It has been collected
-once from the fifth run's final database, with the views written again from
-that database. Its pad check found the pads on the edges, and in the
-numbers, that the design plan and the interface specification give. Neither
-document gives the order along an edge, so that order is checked only
-against the flow's own pad list, by ``make check-layout``. The fifth run itself built only the earlier
-``make views`` set: the netlist without supply pins, the abstract LEF, one
-SDC (functional mode) and Liberty and SPEF at the slow and fast corners.
+The hand-off folder of the sixth run was collected from its final database
+after sign-off (the collector run by hand with the make target's arguments,
+since a make target run with another thread count would have rebuilt the
+stages before it). Its manifest names the checkout at 9607cda. The pad check
+found all 83 pads on the edges, and in the numbers, that the design plan
+and the interface specification give. Neither document gives the order
+along an edge, so that order is checked only against the flow's own pad
+list, by ``make check-layout``.
 
 Known limits and open items
 ---------------------------
 
-The fifth run's sign-off ended in SIGNOFF FAIL. Its slack and record checks
-failed only on pending rows under which nothing failed any more, and the
-rtl, routing, drc, clocks and electrical checks were open. The items below
-stand in the pending list or the run records.
+The sixth run's sign-off ended in SIGNOFF FAIL. The items below stand in
+the pending list or the run record.
 
-- Ten DRC density windows of 800 um are under 25%, nine on Metal2 and one
-  on Metal3, all over the macro rows, where fill may not go. Every other
-  rule of the deck is clean.
-- Two pins are over their 300 fF load at the slow corner in operation
-  (366.5 fF the worst), and four in shift. No pin is over its slew limit.
-- One of the 7,852 register clock pins has a 238.7 ps edge at the typical
-  corner, against 150 ps.
-- The 61 signal ports stand on the bond pads' TopMetal2, which the fifth
-  run's routing check counted as wires above Metal5. The limit now bounds
-  the supply layers only, and no run has been checked against it since.
-- 1,417 of 7,163 registers and 258 macro inputs are not proved equal to the
-  RTL. The cause is known (the synthesis flow widens register arrays,
-  re-encodes five state machines and merges equal registers) and has not
-  been removed.
-- The layout check fails on two leaf clock nets that feed buffers only and
-  have no trunk rule, and on 525 pieces of 293 trunk nets that are narrower
-  than the rule at their pins. The flow has the fix for the first, not yet
-  run.
-- The fifth run's EM check failed on 103 ring connections that lay on no
-  single shape. With the ring drawn as one rectangle a side (the commit after
-  the run), every supply wire and via is within the bar, worst 0.762 of it,
-  but that database has not been through GDS and DRC.
+- Setup misses by 0.067 ns at the slow corner in operation, BIST and
+  capture on the read of u_ref_0 into the correlator's loader (3
+  endpoints). The typical corner has +3.28 ns.
+- 20 pins are over their slew limit at the slow corner (worst 4.09 ns
+  against 2.507 ns), 12 at typical and 4 at fast. No pin is over its load.
+- One of the 7,836 register clock pins (the loader's ref_wen[2]) has a
+  179.6 ps edge at the typical corner, against 150 ps.
+- The result port's hold margin at the fast corner is 1.5 ps (res_data[7]),
+  so res_clk must not reach the receiver later than the data.
+- One register (write_addr[3] of the spectrum writer) is not proved equal
+  to the RTL, because synthesis folds the register without reset ahead of
+  it to its only value.
+- The layout check fails on two trunk nets from which the global route
+  dropped the trunk rule; their wires still meet the width rule.
+- Scan chain 0 ends on an adc_clk flop, so scan_out[0] changes on adc_clk
+  in operation. It is read only in shift.
 - Antenna rules were not checked on the bond pads and the output pads,
-  whose LEF gives no gate area.
+  whose LEF gives no gate area. IOVDD and IOVSS were not analysed.
 - Sign-off's gate-level runs of the final netlist are zero delay, and the
   scan flush adds only a clock-to-output delay to the flops, so timing rests
   on static analysis alone.
-- The BIST bench never makes a macro fail (section Memory BIST). Two mutants
-  of the BIST fail flags survived the bench, one of which keeps u_twid's
-  flag from ever being set.
 - There are no scan test patterns yet, and the process monitor has no pad.
