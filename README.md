@@ -66,7 +66,8 @@ Each stands in `signoff/pending` or below, with its figure and cause
   two levels above the leaves (worse, -1.42 ns at global route), ECO setup
   repair with buffers at weak drivers (stops at -0.055 ns), useful skew on
   the loader's registers in the ECO (the ECO's routing then failed,
-  GRT-0703). Not on the pending list, so the slack check fails.
+  GRT-0703). The run's pending list had no row for it, so its slack check
+  failed; the row is in the list now.
 - **Slew** at slow: 20 pins over their limit (worst 4.09 ns against
   2.507 ns), from nets that the ECO's last pass routed long and that no
   pass read again.
@@ -74,8 +75,9 @@ Each stands in `signoff/pending` or below, with its figure and cause
   typical against 150 ps.
 - **rtl check**: write_addr[3] of the spectrum writer, behind a register
   without reset that synthesis folds to its only value.
-- **Layout check, trunk_rule**: the global route dropped the trunk rule
-  from two trunk nets (GRT-0273); their wires still meet the width rule.
+- **Layout check, trunk_rule** (listed under check-layout): the global
+  route dropped the trunk rule from two trunk nets (GRT-0273); their wires
+  still meet the width rule.
 - **crossings**: failed in the run on scan chain 0's new end flop (adc_clk)
   to scan_out[0]; the entry that lists it came after the run, and the
   check passes with it on the same database.
