@@ -41,7 +41,9 @@ module fft_spectra (
   logic        pend_last;
   logic        pend_final;
   logic        pend_bank;
-  logic [7:0]  pend_addr;
+  // the pending word is always in the upper half, so its address bit 3 is a
+  // constant rather than a register
+  logic [6:0]  pend_addr;
   logic [31:0] pend_data;
   logic        direct;
   logic        flush;
@@ -106,7 +108,7 @@ module fft_spectra (
         high_even <= mag_high;
       end else begin
         pend_bank <= segment[0];
-        pend_addr <= {segment[4:1], 1'b1, bin[3:1]};
+        pend_addr <= {segment[4:1], bin[3:1]};
         pend_data <= {mag_high, high_even};
       end
     end
@@ -115,7 +117,7 @@ module fft_spectra (
       write_addr <= {segment[4:1], 1'b0, bin[3:1]};
       write_data <= {mag_low, low_even};
     end else begin
-      write_addr <= pend_addr;
+      write_addr <= {pend_addr[6:3], 1'b1, pend_addr[2:0]};
       write_data <= pend_data;
     end
   end
