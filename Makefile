@@ -1,6 +1,9 @@
 # Hopeite-OFDR chip flow; each stage reruns only when the content of its inputs changes
 
-NUM_CORES ?= 4
+# One thread count for every target, so that a stage's command, and with it
+# its stamp, is the same whichever target reaches it. The placer and router
+# give the same result only at the same count.
+override NUM_CORES := 8
 export NUM_CORES
 
 PROJECT_ROOT := $(abspath .)
@@ -69,14 +72,14 @@ timing:
 
 cts: place
 	@$(STAGE) cts --log $(FLOW_DIR)/logs/4_cts.log \
-	  --inputs $(FLOW_DIR)/3_place.odb $(SETUP) flow/scripts/cts.tcl $(SDC_FILES) \
+	  --inputs $(FLOW_DIR)/3_place.odb $(SETUP) flow/scripts/cts.tcl flow/scripts/memory_clocks.tcl $(SDC_FILES) \
 	  --outputs $(FLOW_DIR)/4_cts.odb $(UNMATCHED) -- \
 	  $(OPENROAD) flow/scripts/cts.tcl
 	@$(MAKE) --no-print-directory timing STAGE_DB=4_cts
 
 groute: cts
 	@$(STAGE) groute --log $(FLOW_DIR)/logs/5_1_grt.log \
-	  --inputs $(FLOW_DIR)/4_cts.odb $(SETUP) flow/scripts/route.tcl $(SDC_FILES) \
+	  --inputs $(FLOW_DIR)/4_cts.odb $(SETUP) flow/scripts/route.tcl flow/scripts/memory_clocks.tcl $(SDC_FILES) \
 	  --outputs $(FLOW_DIR)/5_1_grt.odb $(UNMATCHED) 'GRT-0118' -- \
 	  $(OPENROAD) flow/scripts/route.tcl
 	@$(MAKE) --no-print-directory timing STAGE_DB=5_1_grt
@@ -102,8 +105,8 @@ eco: droute
 	  bash -c 'set -e; rm -f $(FLOW_DIR)/5_3_*.clean; \
 	    export ECO_CORNER=fast ECO_IN=5_2_route ECO_OUT=5_3_hold_fast; $(ECO_PASS); \
 	    export ECO_CORNER=slow ECO_IN=5_3_hold_fast; \
-	    for pass in 1 2 3 4; do \
-	      export ECO_OUT=5_3_slow_$$pass ECO_CHECK=$$((pass > 1)); $(ECO_PASS); \
+	    for pass in 1 2 3 4 5; do \
+	      export ECO_OUT=5_3_slow_$$pass ECO_CHECK=$$((pass > 1)) ECO_FINAL=$$((pass == 5)); $(ECO_PASS); \
 	      export ECO_IN=$$ECO_OUT; \
 	      if [ -f $(FLOW_DIR)/$$ECO_OUT.clean ]; then break; fi; \
 	    done; \

@@ -104,17 +104,9 @@ def signoff_status(report_path, config_path, sources):
         status[name] = checks[name].get("status")
     if status["lvs"] != "pass":
         fail(f"sign-off's lvs is {status['lvs']} on this GDS")
-    open_items = [item["name"] for item in checks["drc"].get("items", []) if item.get("status") != "pass"]
-    # A pending row with nothing under it fails the check too, with no marker
-    # in the GDS; any other failing item keeps the GDS back.
-    stale_row = status["drc"] == "fail" and open_items and all(name.startswith("pending/") for name in open_items)
-    if status["drc"] not in ("pass", "open") and not stale_row:
+    if status["drc"] != "pass":
         fail(f"sign-off's drc is {status['drc']} on this GDS")
     line = f"lvs {status['lvs']}, drc {status['drc']}"
-    if stale_row:
-        line += " (only on a pending row with no marker under it)"
-    elif open_items:
-        line += f" ({', '.join(open_items)} on the pending list)"
     return line, utc(os.path.getmtime(report_path))
 
 
