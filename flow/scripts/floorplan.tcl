@@ -121,7 +121,17 @@ set y1 [expr {$margin + $core_side}]
 # Reference rows start at the west edge and must clear the reserved square
 set keepout [expr {$core_side / 8.0}]
 set macro_gap 20.0
-set reference_floor [expr {(2 * $width(ref0) + $macro_gap) / (7.0 / 8.0)}]
+
+# Vertical channels
+# Metal1 to Metal4 stop at a macro and Metal5 runs east-west, so a wire
+# crosses a macro row north-south only between macros or beside the row.
+# The sixth run's global route took nets from the reference street round
+# the rows at five times their pin spread, and dropped the trunk rule on the
+# clock nets into it. The reference rows get a 60 um channel between their
+# banks, and every row that met the west edge now stands 40 um off it.
+set reference_gap 60.0
+set west_channel 40.0
+set reference_floor [expr {($west_channel + 2 * $width(ref0) + $reference_gap) / (7.0 / 8.0)}]
 if {$core_side < $reference_floor} {
   error [format "core of %.0f um is below the %.0f um that the reference rows need" $core_side $reference_floor]
 }
@@ -159,22 +169,23 @@ place_at $macro(b3) [expr {$x + $width(b2) + $macro_gap}] $street_top R0
 
 # Spectra band, back to back with the FFT band
 set street_bottom [expr {$street_top + $height(b2) + $strap_gap + $height(spec0)}]
-place_at $macro(spec0) $x0 [expr {$street_bottom - $height(spec0)}] MX
-place_at $macro(spec1) [expr {$x0 + $width(spec0) + $macro_gap}] [expr {$street_bottom - $height(spec1)}] MX
+set x_west [expr {$x0 + $west_channel}]
+place_at $macro(spec0) $x_west [expr {$street_bottom - $height(spec0)}] MX
+place_at $macro(spec1) [expr {$x_west + $width(spec0) + $macro_gap}] [expr {$street_bottom - $height(spec1)}] MX
 set street_top [expr {$street_bottom + $spectra_street}]
-place_at $macro(trk) $x0 $street_top R0
+place_at $macro(trk) $x_west $street_top R0
 if {!$twiddle_in_fft} {
-  place_at $macro(twid) [expr {$x0 + $width(trk) + $macro_gap}] $street_top R0
+  place_at $macro(twid) [expr {$x_west + $width(trk) + $macro_gap}] $street_top R0
 }
 
 # Reference band on the north edge. Bit i of all four banks lies at the
 # same x, so the bank mux sees equal wires.
 set street_bottom [expr {$street_top + $height(trk) + $strap_gap + $height(ref0)}]
-set x_right [expr {$x0 + $width(ref0) + $macro_gap}]
-place_at $macro(ref0) $x0 [expr {$street_bottom - $height(ref0)}] MX
+set x_right [expr {$x_west + $width(ref0) + $reference_gap}]
+place_at $macro(ref0) $x_west [expr {$street_bottom - $height(ref0)}] MX
 place_at $macro(ref1) $x_right [expr {$street_bottom - $height(ref1)}] MX
 set street_top [expr {$street_bottom + $reference_street}]
-place_at $macro(ref2) $x0 $street_top R0
+place_at $macro(ref2) $x_west $street_top R0
 place_at $macro(ref3) $x_right $street_top R0
 
 foreach key [array names macro] {
@@ -221,6 +232,12 @@ if {$twiddle_in_fft} {
   block_gap $macro(b1) $macro(twid)
 } else {
   block_gap $macro(trk) $macro(twid)
+}
+
+# The west channels carry wires only
+foreach key {spec0 trk ref0 ref2} {
+  set box [$macro($key) getBBox]
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [$box yMin] [$box xMin] [$box yMax]
 }
 
 # Northeast square, reserved for the process monitor: no cells and no
