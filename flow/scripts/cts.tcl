@@ -5,16 +5,33 @@ read_stage 3_place
 set block [ord::get_db_block]
 
 # Memory clock gates off the tree
-# The tree builder puts the gates in front of the memories on a macro tree of
-# their own, which clocked the memories 0.85 ns ahead of the registers. The
-# gates are taken off the clock net here and hung one level above the leaf
-# buffers once the tree stands, so the memories see the registers' latency.
+# Left on the clock net, the gates go on a macro tree of their own, which
+# clocked the memories 0.85 ns ahead of the registers. Balanced as plain
+# sinks, they would clock each memory one gate delay after its capture
+# registers. So each gate is fixed beside its memory's clock pin and is hung
+# on the register tree once it stands, at the net whose arrival brings the
+# memory in just ahead of the registers that capture its read data.
+proc memory_clock_pin {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  error "[$gate getName] drives no memory"
+}
+
 set memory_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     lappend memory_gates $inst
     [$inst findITerm CLK] disconnect
+    set pin [[memory_clock_pin $inst] getBBox]
+    $inst setLocation [$pin xMin] [$pin yMin]
   }
+}
+detailed_placement
+foreach gate $memory_gates {
+  $gate setPlacementStatus FIRM
 }
 puts "Memory clock gates off the tree: [llength $memory_gates]"
 
@@ -78,90 +95,152 @@ foreach net [$block getNets] {
 }
 puts "Tree nets split for fanout: $split_nets"
 
-# Nets one level above the leaves: every load is a leaf buffer of the
-# register tree, and there is room for one more load under the fanout limit
-proc is_leaf_buffer {inst} {
-  if {![string match clkbuf_* [$inst getName]]} {
-    return 0
+# Memory clock gates onto the tree
+set ::clock_tree_built 1
+read_sdc flow/sdc/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+
+# Target arrival at each memory: its earliest capture register, less the
+# lead. The registers are found through the read logic, since the memory
+# has no clock yet to time from.
+proc capture_clock_pins {memory} {
+  set found {}
+  set seen {}
+  set nets {}
+  foreach iterm [$memory getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [string match *_DOUT* [[$iterm getMTerm] getName]]} {
+      lappend nets [$iterm getNet]
+    }
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal] && [string match clkbuf_* [[$load getInst] getName]]} {
-          return 0
+  for {set level 0} {$level < 6 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $seen $name] || [[$inst getMaster] isBlock]} { continue }
+        dict set seen $name 1
+        set clock_pins [get_pins -quiet -of_objects [get_cells $name] -filter "is_clock==1"]
+        if {[llength $clock_pins] > 0} {
+          lappend found {*}$clock_pins
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
         }
       }
     }
+    set nets $next
   }
-  return 1
+  return $found
 }
 
-set dbu [$block getDbUnitsPerMicron]
+# The lead covers the gate's wire, which global routing made about 0.15 ns
+# slower than its placement estimate on the channel floorplan's first try
+set memory_lead 0.35
+set targets {}
+foreach gate $memory_gates {
+  set memory [[memory_clock_pin $gate] getInst]
+  set arrivals {}
+  foreach clock_pin [capture_clock_pins $memory] {
+    lappend arrivals [get_property $clock_pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no capture register behind [$memory getName]"
+  }
+  dict set targets [$gate getName] [expr {[tcl::mathfunc::min {*}$arrivals] - $memory_lead}]
+  puts [format "%s: %d capture registers, earliest clock %.3f ns" [$memory getName] [llength $arrivals] [tcl::mathfunc::min {*}$arrivals]]
+}
+
+# Register tree nets with room under the fanout limit: arrival at the
+# driver's output and its location. A net whose driver lies across a macro
+# row from the gate is left out. Metal5 is the only layer over a macro and
+# runs east-west, so such a wire goes round the row: in the sixth run the
+# u_ref_0 gate's 392 um hop to a leaf buffer below the reference row ran
+# round it and clocked the memory 0.63 ns after its capture registers.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc crosses_macro {x y_low y_high} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y_low < $y0 && $y_high > $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc reachable {x0 y0 x1 y1} {
+  set y_low [expr {min($y0, $y1)}]
+  set y_high [expr {max($y0, $y1)}]
+  return [expr {![crosses_macro $x0 $y_low $y_high] || ![crosses_macro $x1 $y_low $y_high]}]
+}
+
 set candidates {}
 foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} {
-    continue
-  }
+  if {![string match clknet_*core_clk_core_regs [$net getName]]} { continue }
   set loads 0
-  set sum_x 0
-  set sum_y 0
-  set above_leaf 1
+  set driver ""
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![is_leaf_buffer $inst]} {
-      set above_leaf 0
-      break
-    }
-    incr loads
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  if {$above_leaf && $loads > 0 && $loads < 8} {
-    lappend candidates [list $net [expr {$sum_x / $loads}] [expr {$sum_y / $loads}] $loads]
-  }
-}
-
-# Each gate first moves beside the clock pin of its memory, so that the
-# gated wire is short and the gate is hung on a net near the memory
-proc memory_clock_pin {gate} {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return [$iterm getBBox]
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
     }
   }
-  error "[$gate getName] drives no memory"
+  if {$driver eq "" || $loads >= 8} { continue }
+  set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  lassign [$driver getAvgXY] - x y
+  lappend candidates [list $net [get_property $output arrival_max_rise] $x $y $loads]
 }
 
-foreach gate $memory_gates {
-  set pin [memory_clock_pin $gate]
-  $gate setLocation [$pin xMin] [$pin yMin]
-}
-detailed_placement
-
+# The estimate of a memory's arrival from a net: the driver's arrival, the
+# wire to the gate and the gate itself. A second round that corrected each
+# estimate by its first error moved two reference gates to nets that came
+# out later, so one round decides.
+set wire_delay 0.0002
+set gate_delay 0.25
 foreach gate $memory_gates {
   lassign [$gate getLocation] gate_x gate_y
-  set best {}
-  set best_distance 1e12
+  set target [dict get $targets [$gate getName]]
+  set best -1
+  set best_cost 1e9
+  set index 0
   foreach candidate $candidates {
-    lassign $candidate net x y loads
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$loads < 8 && $distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
+    lassign $candidate net arrival x y loads
+    if {$loads < 8 && [reachable $x $y $gate_x $gate_y]} {
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      set estimate [expr {$arrival + $wire_delay * $distance + $gate_delay}]
+      # 0.1 ns of error costs as much as 200 um of wire, and late costs
+      # twice as much as early
+      set error [expr {$estimate - $target}]
+      set cost [expr {($error > 0 ? 2.0 * $error : -$error) + 0.0005 * $distance}]
+      if {$cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+        set best_estimate $estimate
+        set best_distance $distance
+      }
     }
+    incr index
   }
-  if {$best eq ""} {
+  if {$best < 0} {
     error "no tree net with room for [$gate getName]"
   }
-  set net [lindex $best 0]
-  [$gate findITerm CLK] connect $net
-  set index [lsearch -exact $candidates $best]
-  lset candidates $index 3 [expr {[lindex $best 3] + 1}]
-  puts [format "%s on %s, %.0f um from its leaf buffers" [$gate getName] [$net getName] [expr {double($best_distance) / $dbu}]]
+  set candidate [lindex $candidates $best]
+  [$gate findITerm CLK] connect [lindex $candidate 0]
+  lset candidates $best 4 [expr {[lindex $candidate 4] + 1}]
+  puts [format "%s on %s, %.0f um away, estimate %.3f ns against %.3f" [$gate getName] \
+    [[lindex $candidate 0] getName] $best_distance $best_estimate $target]
 }
 
 # Constraints again, now against the built tree
@@ -194,6 +273,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+source flow/scripts/memory_clocks.tcl
+puts [format "Memory clocks: worst %.3f ns ahead of their capture registers" \
+  [memory_clock_report $flow_dir/reports/4_cts_memory_clocks.txt]]
 
 # Trunk rule
 # Twice the minimum width and spacing on every clock net from the pad cell
@@ -202,7 +284,7 @@ report_design_area
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set pass_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_* sg13g2_slgcp_*}
-set trunk_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_*}
+set trunk_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_* sg13g2_slgcp_*}
 
 set pending {}
 foreach port {core_clk adc_clk spi_sclk} {

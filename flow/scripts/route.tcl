@@ -40,7 +40,15 @@ global_route -congestion_report_file $flow_dir/reports/5_1_grt_congestion.rpt \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
-repair_design
+
+# Slew and load margins
+# The sixth run's ECO found nets over their slew limit that the detailed
+# route had taken round a macro row. The global routes already show those
+# detours, so nets within 20% of a slew or load limit are buffered here,
+# before the routes are final. A maximum wire length of half the kit's
+# 1,471 um as well put in 1,405 buffers against 379 without it, and gained
+# nothing at this stage, so none is set.
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 detailed_placement
@@ -63,5 +71,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+source flow/scripts/memory_clocks.tcl
+puts [format "Memory clocks: worst %.3f ns ahead of their capture registers" \
+  [memory_clock_report $flow_dir/reports/5_1_grt_memory_clocks.txt]]
 
 write_stage 5_1_grt
