@@ -50,6 +50,13 @@ proc overloaded_nets {report} {
   return $nets
 }
 
+# Register clock pins over this slew at slow get a buffer of their own.
+# Sign-off holds them to 150 ps at typical, and a slow slew is never below
+# the typical one, so the typical limit is applied at slow. The sixth run's
+# 0.3 ns let ref_wen[2] through at 0.221 ns slow, 179.6 ps typical; the next
+# register clock pin stood at 0.141 ns slow.
+set far_clock_slew 0.15
+
 # A later slow pass first reads the routing that the pass before it left.
 # If no net is over its slew or load and setup and hold are met, the
 # database goes on unchanged. The fifth run's sign-off found three pins over
@@ -63,12 +70,29 @@ if {[info exists ::env(ECO_CHECK)] && $::env(ECO_CHECK)} {
   set overloaded [dict size [overloaded_nets $flow_dir/reports/${output}_check.rpt]]
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  puts [format "ECO check: %d nets over slew or load, setup %.3f ns, hold %.3f ns" $overloaded $setup $hold]
-  if {$overloaded == 0 && $setup >= 0 && $hold >= 0} {
+  set far_clock_pins 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $far_clock_slew
+        && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      incr far_clock_pins
+    }
+  }
+  puts [format "ECO check: %d nets over slew or load, setup %.3f ns, hold %.3f ns, %d register clock pins over %.2f ns" \
+    $overloaded $setup $hold $far_clock_pins $far_clock_slew]
+  if {$overloaded == 0 && $setup >= 0 && $hold >= 0 && $far_clock_pins == 0} {
     puts "ECO check: clean"
     file copy -force $flow_dir/$::env(ECO_IN).odb $flow_dir/$output.odb
     close [open $flow_dir/$output.clean w]
     exit
+  }
+  # The last check repairs nothing: a database whose own routing is not
+  # clean goes no further
+  if {[info exists ::env(ECO_FINAL)] && $::env(ECO_FINAL)} {
+    report_check_types -max_slew -max_capacitance -violators
+    report_checks -path_delay max -group_path_count 5
+    report_checks -path_delay min -group_path_count 5
+    error [format "ECO: the last pass's routing is not clean: %d nets over slew or load, setup %.3f ns, hold %.3f ns, %d clock pins" \
+      $overloaded $setup $hold $far_clock_pins]
   }
   unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
   unset_path_exceptions -setup -to [get_ports {scan_out*}]
@@ -219,7 +243,7 @@ proc buffer_far_clock_pins {slew_limit} {
 # database instead left the estimator inconsistent (EST-0104)
 if {$corner eq "slow"} {
   check_placement
-  puts "far clock pins: [buffer_far_clock_pins 0.3] buffers"
+  puts "far clock pins: [buffer_far_clock_pins $far_clock_slew] buffers"
 }
 
 # Slew and load
@@ -394,13 +418,22 @@ foreach inst [$block getInsts] {
 foreach net [dict values $touched] {
   odb::dbWire_destroy [$net getWire]
 }
-puts "ECO: [dict size $touched] nets to route again"
+
+set trunks_touched 0
+foreach net [dict values $touched] {
+  if {[$net getNonDefaultRule] ne "NULL"} { incr trunks_touched }
+}
+puts "ECO: [dict size $touched] nets routed again, $trunks_touched of them trunk nets"
 
 # Trunks
 # A detailed route on a database that already holds the trunks' wires
 # writes 302 of the 442 back with a lost segment at a tapered pin, and the
 # next pass then stops on DRT-0206. Taken up, they are routed again in full
-# from their guides, which came out clean.
+# from their guides, which came out clean. Holding them instead, as special
+# nets with their shapes as special wires and their guides set aside, left
+# two Metal2 spacing errors at a new buffer's pin that the router could not
+# clear, and the router then crashed writing its access points back
+# (signal 11), with and without the trunks' pins marked special.
 set trunk_wires 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} {
@@ -408,7 +441,7 @@ foreach net [$block getNets] {
     incr trunk_wires
   }
 }
-puts "ECO: $trunk_wires trunk nets routed again"
+puts "ECO: $trunk_wires further trunk nets routed again"
 global_route -end_incremental
 
 # Antennas on the rerouted nets, two rounds at most, as after detailed
@@ -425,6 +458,11 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   detailed_route {*}$route_args
 }
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { incr ruled }
+}
+puts "ECO: $ruled nets with the trunk rule after routing"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
