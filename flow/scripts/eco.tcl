@@ -277,15 +277,34 @@ proc buffer_overloaded_nets {buffer_cell report} {
     }
     if {$driver eq ""} { continue }
     set master [[$driver getInst] getMaster]
-    # pads face the board; a strong buffer that is over its load is left to
-    # repair_design
+    # pads face the board
     if {[string match sg13g2_IOPad* [$master getName]]} { continue }
-    if {[regexp {buf_(4|8|16)$} [$master getName]]} { continue }
     lassign [$driver getAvgXY] - x y
+    # A strong buffer that misses a pin's own limit at the far end of its
+    # wire gets its buffer beside the loads instead. The seventh run's
+    # passes 3 to 5 left BIST address bit 6 at 0.62 ns on the u_ref_1 and
+    # u_ref_3 pins (limit 0.60 ns) behind such a buffer, which neither
+    # repair_design nor a buffer at the driver took.
+    if {[regexp {buf_(4|8|16)$} [$master getName]]} {
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          lassign [$other getAvgXY] - load_x load_y
+          incr sum_x $load_x
+          incr sum_y $load_y
+          incr loads
+        }
+      }
+      if {$loads == 0} { continue }
+      set x [expr {$sum_x / $loads}]
+      set y [expr {$sum_y / $loads}]
+    }
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     insert_buffer -buffer_cell $buffer_cell -net $sta_net -location $location \
       -buffer_name overload_buffer_$count
-    puts [format "over slew or load: net %s from %s (%s), buffer at the driver" $name [[$driver getInst] getName] [$master getName]]
+    puts [format "over slew or load: net %s from %s (%s), buffer at %.0f %.0f um" $name [[$driver getInst] getName] [$master getName] {*}$location]
     incr count
   }
   return $count
