@@ -163,14 +163,6 @@ from = ["adc_main", "adc_aux", "spi_mosi"]
 modes = ["shift", "capture"]
 reason = "every register runs on core_clk in test mode and the tester changes these inputs only between shift and capture, within one core period and with no hold check"
 
-# scan chain ends
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_capture.u_fifo.storage[0][20]"]
-to = ["scan_out"]
-modes = ["func", "bist"]
-reason = "the last flop of scan chain 0 runs on adc_clk in operation and drives scan_out[0] directly; the port is read only in shift mode, where every flop runs on core_clk, and in operation it has no receiver"
-
 # output pads into the board's 10 pF
 [[timing.macro_pin]]
 name = ["u_pad_sw_sel_*/pad", "u_pad_sw_en/pad", "u_pad_irq/pad", "u_pad_res_data_*/pad", "u_pad_res_valid/pad",
