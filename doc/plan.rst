@@ -70,6 +70,37 @@ rule have 2,063 narrow pieces, 2,060 on Metal2 and 3 on Metal3 at the clock
 pads. Each is such a taper, and none reaches more than 2.08 um beyond its
 pin.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+A memory is read at one edge and its DOUT is captured at the next, so the
+read path gains whatever the memory's clock leads the capture registers'
+clock by. The tree builder, left to itself, puts the memory clock gates on
+a macro tree of their own and clocks the memories about 0.85 ns ahead of
+the registers. Balanced as plain sinks, the gates would instead add their
+own delay, about 0.25 ns at slow, after the registers.
+
+So each gate is taken off the clock net and fixed beside its macro's clock
+pin before the tree is built. Once the tree stands, the flow finds the
+registers behind each memory's DOUT (through up to six levels of logic,
+the bank mux and the BIST comparator among them) and takes the earliest
+clock arrival among them, less a lead of 0.35 ns, as the target for the
+memory. The gate then joins the register-tree net, with room under the
+fanout limit of 8, whose arrival plus its wire and the gate comes closest
+to that target. Being late counts twice as much as being early, and 200 um
+of wire counts as much as 0.1 ns. A net whose driver lies across a macro row
+from the gate is never taken, because its wire would go round the row (the
+sixth run's u_ref_0 gate hung on a leaf net 392 um away across its own row,
+and its memory was clocked 0.63 ns after the registers at sign-off). The
+lead covers the gate's wire, which came out about 0.15 ns slower at global
+route than the tree stage's estimate on the channel floorplan's first try.
+
+The tree stage and global routing each write a table of every memory port's
+clock against its capture registers (reports/4_cts_memory_clocks.txt and
+reports/5_1_grt_memory_clocks.txt). The capture registers themselves are
+left where the placer puts them, in the reference street, and not moved to
+where the four banks' outputs meet.
+
 Resets
 ------
 
@@ -557,13 +588,39 @@ references, north R0, R1                 correlator lanes, 4:1 bank mux       R2
 
 B0 is u_tbuf_0 and B2 is u_tbuf_1 (pair 0); B1 is u_tbuf_2 and B3 is u_tbuf_3
 (pair 1), so each pair straddles the butterfly street. Rows of neighbouring
-bands stand back to back with only a strap gap between them. The reference
-rows start at the west core edge, so with the reserved square they need a
-core of at least (2 x 784.5 + 20) / (7/8) = 1,816 um, which the floorplan
-script checks. The capture logic sits in an open column at the southwest
+bands stand back to back with only a strap gap between them. The spectra,
+tracker and reference rows stand 40 um off the west core edge, and the two
+reference banks of a row 60 um apart, so with the reserved square the
+reference rows need a core of at least (40 + 2 x 784.5 + 60) / (7/8) =
+1,907 um, which the floorplan script checks. The capture logic sits in an open column at the southwest
 corner, about 200 um wide, between the ADC pads and the FFT street, so all
 ADC port registers are in one small region. The control logic sits in the
 open column on the east side, next to the east pads.
+
+Vertical channels
+~~~~~~~~~~~~~~~~~
+
+Metal1 to Metal4 stop at a macro, and Metal5, the only routing layer over
+one, runs east-west. A wire therefore crosses a macro row north-south only
+in a gap between two macros or beside the row. Up to the sixth run the
+reference rows started at the west edge with 20 um between the banks, and
+the reference street between them was open only at its east end and
+through that gap. Nets from the street went round the rows. In the sixth
+run's final database, u_core/net12988 (into fanout12984, one of the pins
+over its slew limit at sign-off) was routed 6,507 um for a pin spread (half
+perimeter) of 1,134 um, and u_core/net10746 (into _1422_) 6,036 um for
+1,148 um. The global router also dropped the trunk rule from the two clock
+nets that feed the street's leaf buffers, which were routed 563 um for
+326 um (clknet_7_62_0) and 806 um for 356 um (clknet_7_63_0).
+
+The rows now have channels, which carry wires only (placement blockages):
+40 um at the west edge beside the spectra, tracker and reference rows, and
+60 um between the reference banks. A 60 um channel holds 125 tracks each on
+Metal2 and Metal4, against 42 in the old gap. The widths were not derived
+from the global route's Metal2 and Metal4 demand. They were chosen and then
+tried at global route on the sixth run's netlist, where every trunk kept
+its rule, no gcell overflowed, and the functional mode read -0.165 ns of
+setup at slow against -0.863 ns on the old floorplan.
 
 Metal density
 ~~~~~~~~~~~~~
