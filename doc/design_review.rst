@@ -107,20 +107,21 @@ repairs, and the widened VDD ring):
   own database the check failed on 103 ring connections that lay on no
   single shape.
 
-Status after the sixth run (runs, sixth run: the whole flow from a clean
-checkout, with the closure fixes):
+Status after the seventh run (runs, seventh run: channels, memory clocks
+and the ECO's own check):
 
-- DR-10 and DR-12 do not hold in full: every macro input meets hold at
-  every corner, but the reference read misses setup at the slow corner by
-  0.067 ns (3 endpoints, u_ref_0 into the loader's ref_word_data), since
-  the memory's clock arrives 0.63 ns after the loader's registers. It met
-  with +0.040 ns in the fifth run.
-- DR-13 holds, with 1.5 ps: every output meets hold at the fast corner
+- DR-10 and DR-12 hold: every macro input meets hold at every corner (the
+  least is +0.018 ns at fast, ref_din into u_ref_3), and the reference read
+  meets setup at the slow corner with +0.182 ns (u_ref_0 into the loader's
+  ref_word_data), its worst path. At global route every memory was clocked
+  ahead of the registers that capture its read data, the reference banks by
+  0.171 to 0.298 ns. In the sixth run the read missed by 0.067 ns.
+- DR-13 holds, with 38 ps: every output meets hold at the fast corner
   (res_data[7] the worst).
-- DR-11 holds for IR: capture drops 1.451% on VDD and 1.164% on VSS at
-  289.7 mW against 1.6% (``make capture-power``).
-- R2-3 and the EM half of DR-11 hold: ``make em`` finds all 856,887 supply
-  wires and vias within 60% of the DC limit at 1.25 times the current in
-  the functional and capture cases (worst 0.693 of the bar), and ``make
-  reports`` finds the same in each of the four modes on its own.
+- DR-11 holds for IR: capture drops 1.41% on VDD and 1.14% on VSS at
+  273.2 mW against 1.6% (``make capture-power``).
+- R2-3 and the EM half of DR-11 hold: ``make reports`` finds all 850,508
+  supply wires and vias within 60% of the DC limit at 1.25 times the
+  current in each of the four modes on its own (worst 0.831 of the bar, in
+  capture).
 - R2-4 holds: no falling-edge scan flop (``make check-layout``).

@@ -9,11 +9,12 @@ This note collects what a board designer and a test engineer need. Ports,
 registers and the result frame are specified in the interface document
 (Hopeite-OFDR interface specification), which this note does not repeat.
 
-The design is not signed off. Every figure below comes from the sixth run
-(runs, sixth run: the whole flow from a clean checkout, with the closure
-fixes), one ``make signoff`` from a clean checkout of commit 9607cda, and
-from ``make reports`` and ``make handoff`` on its database. Where a figure
-comes from somewhere else, that is said next to it.
+The design is not signed off. Every figure below comes from the seventh
+run (runs, seventh run: channels, memory clocks and the ECO's own check),
+the flow from a clean checkout of commit a1ff41c whose last two ECO passes
+and later stages ran at commit 398d266, and from ``make reports`` and
+``make handoff`` on its database. Where a figure comes from somewhere else,
+that is said next to it.
 
 Supplies
 --------
@@ -31,22 +32,22 @@ The pad instance is ``u_pad_<name>``, and the edge letter is part of the
 name. VDD and VSS feed a core ring on TopMetal1 and TopMetal2. The IR
 figures below assume that all six VDD and all six VSS pads are bonded.
 
-Core power and static IR drop of the sixth run (signoff power and ir at the
+Core power and static IR drop of the seventh run (signoff power and ir at the
 typical corner, each mode on its own bench run; the bar is 1.6% for each
 case):
 
 ========================= ========= ============ ============
 case                      power     VDD drop     VSS drop
 ========================= ========= ============ ============
-operation (workload run)  101.9 mW  0.715%       0.586%
-memory BIST               147.1 mW  0.991%       0.799%
-scan shift at 25 MHz      60.8 mW   0.306%       0.246%
-at-speed capture          289.7 mW  1.451%       1.164%
+operation (workload run)  103.9 mW  0.72%        0.60%
+memory BIST               147.3 mW  1.00%        0.84%
+scan shift at 25 MHz      59.8 mW   0.31%        0.25%
+at-speed capture          273.2 mW  1.41%        1.14%
 ========================= ========= ============ ============
 
 The figures cover the core alone. The pads' own current was left out, and
 IOVDD and IOVSS were not analysed. At-speed capture is the peak, which at
-1.2 V is about 240 mA on VDD.
+1.2 V is about 230 mA on VDD.
 
 Pad ring and bond pads
 ----------------------
@@ -114,7 +115,7 @@ in each clock domain, so core_clk and adc_clk must be running when rst_n
 rises. The first SPI frame may start 200 ns after rst_n rises. While
 rst_n is low, sw_en, res_valid, irq, spi_miso, res_data and sw_sel are 0 and
 res_clk is low. ``make reset-x`` found no output at X or Z from reset on, on
-the sixth run's final netlist and on the RTL.
+the seventh run's final netlist and on the RTL.
 
 The two command resets (CTRL.DP_RESET and CTRL.ADC_RESET) are self-timed
 and also need adc_clk running. The SPI logic is reset while spi_cs_n is
@@ -128,26 +129,26 @@ Budgets are given at the pads. The constraint column names the commands
 that hold them in the functional and BIST modes (flow/sdc/func.sdc and
 bist.sdc, which source mission.tcl and async.tcl). flow/sdc/electrical.tcl
 adds 0.26 ns of setup and 0.05 ns of hold uncertainty and a 5% derate in
-every mode. Slack is the sixth run's worst at
-any of the slow, typical and fast corners (signoff, slack check).
+every mode. Slack is the seventh run's worst at
+any of the slow, typical and fast corners (``make reports``, whose port budgets agree with sign-off; the switch row from sign-off's own reports).
 
 =============== =========================================== ============================= ================= ================
 interface       requirement at the pads                     constraint                    setup slack       hold slack
 =============== =========================================== ============================= ================= ================
-ADC             adc_main and adc_aux change 1.5 ns to       set_input_delay -max 8.0      +7.950 ns         +0.497 ns
-                8.0 ns after the rising edge of adc_clk;    -min 1.5 against adc_clk      (adc_main[7],     (adc_main[12],
+ADC             adc_main and adc_aux change 1.5 ns to       set_input_delay -max 8.0      +7.805 ns         +0.527 ns
+                8.0 ns after the rising edge of adc_clk;    -min 1.5 against adc_clk      (adc_aux[4],      (adc_aux[8],
                 the chip samples on the next rising edge                                  slow)             slow)
-result port     res_data and res_valid change on the        set_output_delay -max 7.8     +6.224 ns         +0.002 ns
-                rising edge of res_clk; the receiver        -min 0.0 against res_clk,     (res_data[3],     (res_data[7],
+result port     res_data and res_valid change on the        set_output_delay -max 7.8     +6.449 ns         +0.038 ns
+                rising edge of res_clk; the receiver        -min 0.0 against res_clk,     (res_data[2],     (res_data[7],
                 samples them on the next rising edge with   a clock generated on the      slow)             fast)
                 at most 7.8 ns setup and 0 ns hold          port
-SPI inputs      spi_mosi and spi_cs_n change within 20 ns   set_input_delay -max 20.0     +26.464 ns        +0.164 ns
+SPI inputs      spi_mosi and spi_cs_n change within 20 ns   set_input_delay -max 20.0     +26.953 ns        +0.150 ns
                 after a rising edge of spi_sclk (mode 0)    -min 0.0 against spi_sclk     (spi_cs_n, slow)  (spi_mosi, fast)
-SPI output      spi_miso is launched on a rising edge of    set_output_delay -max 20.0    +21.403 ns        +2.412 ns
+SPI output      spi_miso is launched on a rising edge of    set_output_delay -max 20.0    +21.466 ns        +2.354 ns
                 spi_sclk and sampled by the master on the   -min 0.0 against spi_sclk     (slow)            (fast)
                 next rising edge
-switch, irq     sw_sel, sw_en and irq are levels, read long set_max_delay 8.68 to the     +1.411 ns         not checked
-                after they change                           ports, no hold check          (sw_en, slow)    
+switch, irq     sw_sel, sw_en and irq are levels, read long set_max_delay 8.68 to the     +2.294 ns         not checked
+                after they change                           ports, no hold check          (sw_sel[1], slow)
 sweep_trig      asynchronous, synchronized in the chip      set_max_delay 8.68, no hold   not a budget      not checked
 =============== =========================================== ============================= ================= ================
 
@@ -178,12 +179,10 @@ with test_mode at 0 followed by an rst_n pulse.
 
 While shifting, the tester changes scan_in and scan_en 0 ns to 10 ns after
 a rising edge of core_clk at the pins, and reads scan_out 10 ns before the
-next one. In the sixth run shift met setup with +0.247 ns at the slow corner
-(recovery; +1.411 ns on data) and hold with +0.0025 ns at the fast corner,
-scan_in and scan_en hold with +0.135 ns and scan_out hold with +2.732 ns
-(both fast). Capture uses one core_clk period of 8.68 ns with scan_en low
-and missed setup by 0.067 ns (slow) on the reference read, as operation
-did. The other inputs are held steady by the tester between shift and capture, and are
+next one. In the seventh run shift met setup with +0.534 ns at the slow
+corner and hold with +0.011 ns at the fast corner. Capture uses one core_clk
+period of 8.68 ns with scan_en low and met setup with +0.182 ns (slow) on
+the reference read, as operation did. The other inputs are held steady by the tester between shift and capture, and are
 bounded to one core period with no hold check.
 
 The four chains were stitched after placement, balanced and ordered by
@@ -191,17 +190,17 @@ location (a serpentine over 50 um bands from south to north), so chain 0
 covers the south of the core and chain 3 the north. None inverts, none
 needs a lockup latch, and there is no falling-edge flip-flop. Chain n runs
 from scan_in[n] to scan_out[n]. The lengths and last flops are from the
-placement log of the sixth run, the first flops were traced from the scan_in
+placement log of the seventh run, the first flops were traced from the scan_in
 pads in its final netlist, and ``make scan-flush`` shifted 256 bits through
 each chain of that netlist with no mismatch:
 
 ===== ====== ======================================== ========================================
 chain flops  first flop, after scan_in                last flop, before scan_out
 ===== ====== ======================================== ========================================
-0     1,959  u_core/u_tbuf_2/b_dout[25]               u_core/u_capture/u_fifo/storage[0][20]
-1     1,959  u_core/u_capture/u_fifo/storage[7][7]    u_core/u_corr/partial_end
-2     1,959  u_core/u_result/records[1][6]            u_core/u_track/trk_din[13]
-3     1,959  u_core/u_track/trk_din[11]               u_core/u_corr/reference_ring[10][13]
+0     1,959  u_core/u_capture/aux_port[6]             u_core/u_capture/u_fifo/rd_data[18]
+1     1,959  u_core/u_capture/u_fifo/storage[2][17]   u_core/u_capture/found_valid
+2     1,959  u_core/u_track/u_divider/q8[6]           u_core/u_corr/u_load/queue[10][2]
+3     1,959  u_core/u_track/trk_din[9]                u_core/u_corr/reference_ring[8][13]
 ===== ====== ======================================== ========================================
 
 That is all 7,836 flip-flops of the chip. Flop names are given without the
@@ -251,7 +250,7 @@ bits 10:7   u_ref_0 to 3       RM_IHPSG13_1P_512x64_c2_bm_bist
 bit 11      u_trk              RM_IHPSG13_1P_256x64_c2_bm_bist
 =========== ================== =================================
 
-On the sixth run's final netlist the bench's BIST run (``signoff``,
+On the seventh run's final netlist the bench's BIST run (``signoff``,
 gatesim, run test=bist, zero delay with the kit's memory models) passed, from three random starts and from all ones.
 It starts BIST by that SPI write, reads STATUS 0x0000000D, BIST_FAIL 0 and
 IRQ_STATUS.BIST over SPI, and sees irq rise. From the BIST_START write to
@@ -265,7 +264,7 @@ or B, all twelve macros in turn. Each BIST run must end with BIST_DONE set
 and BIST_PASS clear, BIST_FAIL holding that macro's bit alone, and
 IRQ_STATUS.BIST set; the last one runs with IRQ_EN.BIST clear and checks
 that irq stays low. The run forces the macros' DOUT pins from inside the
-macro cells, so it stays out of the main bench. It passes on the RTL (sixth run).
+macro cells, so it stays out of the main bench. It passes on the RTL (seventh run).
 
 Process monitor square
 ----------------------
@@ -279,7 +278,10 @@ the site grid on the west and to a row boundary on the south. Its blockages
 start 0.5 um above that boundary, so that the Metal1 rail of the row below
 stays whole.
 
-In the sixth run the square holds the following.
+The list below is from the sixth run's final database. The floorplan
+script gives the same square in the seventh run, whose layout check again
+found no cell and no signal net in it; its grid and fill were not measured
+again.
 
 - There is no standard cell and no row. A placement blockage covers the
   square, and the rows end at its west edge.
@@ -324,10 +326,10 @@ manifest.txt                       generated list of the files with their size, 
                                    source run, stage log time and commit
 ================================== ==========================================================
 
-The hand-off folder of the sixth run was collected from its final database
-after sign-off (the collector run by hand with the make target's arguments,
-since a make target run with another thread count would have rebuilt the
-stages before it). Its manifest names the checkout at 9607cda. The pad check
+The hand-off folder of the seventh run was collected from its final
+database after sign-off by ``make -o eco handoff``. Its manifest names the
+checkout at 398d266, with runs/signoff.csv changed by sign-off's record of
+its figures. The pad check
 found all 83 pads on the edges, and in the numbers, that the design plan
 and the interface specification give. Neither document gives the order
 along an edge, so that order is checked only against the flow's own pad
@@ -336,25 +338,16 @@ list, by ``make check-layout``.
 Known limits and open items
 ---------------------------
 
-The sixth run's sign-off ended in SIGNOFF FAIL. The items below stand in
-the pending list or the run record.
+The seventh run is not signed off. The items below stand in the pending
+list or the run record.
 
-- Setup misses by 0.067 ns at the slow corner in operation, BIST and
-  capture on the read of u_ref_0 into the correlator's loader (3
-  endpoints). The typical corner has +3.28 ns.
-- 20 pins are over their slew limit at the slow corner (worst 4.09 ns
-  against 2.507 ns), 12 at typical and 4 at fast. No pin is over its load.
-- One of the 7,836 register clock pins (the loader's ref_wen[2]) has a
-  179.6 ps edge at the typical corner, against 150 ps.
-- The result port's hold margin at the fast corner is 1.5 ps (res_data[7]),
+- The layout check fails on one trunk net of the ADC tree from which the
+  global route dropped the trunk rule; its wires still meet the width rule.
+- The result port's hold margin at the fast corner is 38 ps (res_data[7]),
   so res_clk must not reach the receiver later than the data.
-- One register (write_addr[3] of the spectrum writer) is not proved equal
-  to the RTL, because synthesis folds the register without reset ahead of
-  it to its only value.
-- The layout check fails on two trunk nets from which the global route
-  dropped the trunk rule; their wires still meet the width rule.
-- Scan chain 0 ends on an adc_clk flop, so scan_out[0] changes on adc_clk
-  in operation. It is read only in shift.
+- The reference memories are clocked ahead of the loader's registers, so
+  their inputs have the least hold margin of the chip, 18 ps at the fast
+  corner (ref_din into u_ref_3).
 - Antenna rules were not checked on the bond pads and the output pads,
   whose LEF gives no gate area. IOVDD and IOVSS were not analysed.
 - Sign-off's gate-level runs of the final netlist are zero delay, and the

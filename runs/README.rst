@@ -27,6 +27,8 @@ run                 stage     WNS (ns) TNS (ns)  hold (ns) overflow DRC     area
 `fifth-route`_      sign-off  +0.040   0         +0.038    0        10      1.16 cells, 1.54 macros
 `sixth-route`_      groute    -0.863   -5.75     -0.240    0        not run 1.16 cells, 1.54 macros
 `sixth-route`_      sign-off  -0.067   -0.146    +0.0015   0        0       1.16 cells, 1.54 macros
+`seventh-route`_    groute    -0.582   -0.84     -0.194    0        not run 1.15 cells, 1.54 macros
+`seventh-route`_    sign-off  +0.182   0         +0.011    0        0       1.15 cells, 1.54 macros
 =================== ========= ======== ========= ========= ======== ======= ===================
 
 .. _first-placement: first-placement.rst
@@ -38,6 +40,7 @@ run                 stage     WNS (ns) TNS (ns)  hold (ns) overflow DRC     area
 .. _fourth-route: fourth-route.rst
 .. _fifth-route: fifth-route.rst
 .. _sixth-route: sixth-route.rst
+.. _seventh-route: seventh-route.rst
 
 ``signoff.csv`` holds the figures that ``signoff run ... --record`` wrote in the
 latest whole sign-off (generated; the run is named in the table above).

@@ -1,4 +1,4 @@
-# Hopeite-OFDR, release 1.0
+# Hopeite-OFDR, release candidate 2
 
 Hopeite-OFDR is a switched-channel OFDR strain interrogator in IHP SG13G2.
 It steps an external optical switch through up to eight sensing fibers, takes
@@ -10,85 +10,91 @@ runs at 115.2 MHz with twelve SRAM macros behind an 83-pad ring, on a die of
 
 ![layout](runs/layout.png)
 
-Release 1.0 describes the sixth run, one `make signoff` from a clean
-checkout of commit 9607cda (runs/sixth-route.rst). Since that commit only
-the sign-off configuration (one crossing entry), the pending list, the
-hand-off collector and the documents have changed. The chip is **not signed off**: that run ended in SIGNOFF FAIL. Its
-sign-off found setup missed by 0.067 ns at the slow corner on the
-reference read, 20 pins over their slew limit and one register clock pin
-over 150 ps, one crossing that had no entry (listed since), one register
-that the rtl check cannot pair, and a stale pending row for DRC, under
-which nothing failed. DRC (density included), LVS, antennas, routing, IR
-and EM are clean, and hold is met in every mode at every corner. `make signoff` from a clean checkout rebuilds the run's database.
+This release candidate describes the seventh run (runs/seventh-route.rst):
+the flow from an empty build folder at commit a1ff41c, whose ECO stage
+stopped on its own final check with one net over a pin's limit; two more
+ECO passes at commit 398d266 (a change to the ECO script alone), run by
+hand, cleared it, and `make -o eco signoff` finished the run. The chip is
+**not signed off**, and the database is not release 1.0. Setup and hold are
+met in every mode at every corner, and slew, load, clock-pin slew and the
+rtl check are clean. The one miss of the design is the layout check's
+trunk rule: the global route dropped the rule from one of 462 trunk nets.
+The run's own sign-off also failed on four pending rows under which nothing
+failed any more and on one crossing entry that no longer matched; those
+are gone, and the same checks pass on the same database without them
+(listed below).
 
 ## Targets and results
 
-Every figure below comes from that run (`make signoff NUM_CORES=8
-SIGNOFF_ARGS="-j 8 --record"` in a clean checkout of 9607cda), unless the
-row names another.
+Every figure below comes from the seventh run unless the row names
+another.
 
 | target | specification | measured | check |
 |---|---|---|---|
 | sustained rate | one fiber per 10,240 core cycles | 10,190 at LANES 4 and at LANES 10 | `signoff` bench, run test=workload; `make fiber-cycles` |
 | transform engine | at most 9,700 cycles a fiber | 8,394 cycles | tests/unit/run_fft.sh |
 | correlator lanes | 4 to 10, nearest 30,000 cells | LANES = 4 | runs/first-placement.rst |
-| cells | about 58,000 synthesized at LANES 4 (design plan, Sizing) | 57,759 synthesized, 54,055 without buffers and ties | `signoff` size |
+| cells | about 58,000 synthesized at LANES 4 (design plan, Sizing) | 57,764 synthesized | `signoff` size |
 | die | at most 9,000,000 um2, width equal to height | 2,993.76 um square, 8.96 mm2 | `signoff` goals |
-| utilization | 52% | 52.4% (cells 1.158 mm2 without fill, macros 1.538 mm2, core 5.144 mm2) | `make check-layout` |
-| setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | **missed**: -0.067 ns at slow in operation, BIST and capture on 3 of 17,374 endpoints (TNS -0.146 ns), the reference read u_ref_0 into the correlator's loader; shift +0.247 ns at slow; typical +3.279 ns, fast +5.010 ns | `signoff` slack |
-| hold, every mode and corner | 0 ns | met: +0.164 ns slow, +0.123 ns typical, +0.0015 ns fast (res_data[7] into the board) | `signoff` slack |
-| slew, load, fanout | Liberty's limits | **missed**: 20 pins over their slew limit at slow (worst 4.09 ns against 2.507 ns), 12 at typical, 4 at fast; no pin over its load | `signoff` electrical |
-| register clock-pin slew | 150 ps at typical | **missed**: 1 of 7,836 pins at 179.6 ps | `signoff` clocks |
-| clock-domain crossings | every crossing listed with its scheme | **missed in the run**: scan chain 0's last flop (adc_clk) to scan_out[0] in operation and BIST; passes with the entry added after the run (`signoff --only crossings` on the same database) | `signoff` crossings |
-| equivalence with the RTL | every register and macro input | 1 of 8,386 registers differs (a no-reset constant register folded by synthesis); 1,417 of 7,163 and 258 macro inputs in the fifth run | `signoff` rtl, equiv |
+| utilization | 52% | 52.2% (cells 1.147 mm2 without fill, macros 1.538 mm2, core 5.144 mm2) | `make check-layout` |
+| setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | met: +0.182 ns at slow in operation, BIST and capture (the reference read, u_ref_0 into the loader's ref_word_data), +0.534 ns in shift; typical +3.468 ns, fast +5.333 ns | `signoff` slack |
+| hold, every mode and corner | 0 ns | met: +0.160 ns slow, +0.059 ns typical, +0.018 ns fast in operation and BIST (ref_din into u_ref_3), +0.011 ns fast in shift and capture; the result port +0.038 ns fast (res_data[7]) | `signoff` slack |
+| slew, load, fanout | Liberty's limits | met at every corner | `signoff` electrical |
+| register clock-pin slew | 150 ps at typical | met | `signoff` clocks |
+| clock-domain crossings | every crossing listed with its scheme | met with the stale entry taken out (see Open items) | `signoff` crossings |
+| equivalence with the RTL | every register and macro input | met: the rtl check pairs every register | `signoff` rtl, equiv |
 | routing, antennas | no violation, no open | clean | `signoff` routing, antenna |
-| DRC, LVS | clean | clean, density included (no marker; the 1,032 bond-pad markers inside the kit's I/O cells are not counted); the check reported FAIL only for the fifth run's pending row, under which nothing failed; LVS clean (29 of 29) | `signoff` drc, lvs |
+| DRC, LVS | clean | clean: DRC passed (3 of 3 items, density included; the 1,032 bond-pad markers inside the kit's I/O cells are not counted), LVS 29 of 29 | `signoff` drc, lvs |
 | northeast keep-out | empty square, 1/8 of the core | no cell and no signal wire | `make check-layout` |
-| clock trunks | twice minimum width | every trunk piece at the rule beyond a 2.4 um taper at pins; **check fails**: the global route dropped the rule from 2 of 449 trunk nets (GRT-0273) | `make check-layout` |
+| clock trunks | twice minimum width | every trunk piece at the rule beyond a 2.4 um taper at pins; **check fails**: the global route dropped the rule from 1 of 462 trunk nets (GRT-0273, ADC tree) | `make check-layout` |
+| memory clocks | each memory clocked no later than its capture registers | met at global route: the reference banks lead by 0.171 to 0.298 ns, the others by 0.359 to 0.574 ns | reports/5_1_grt_memory_clocks.txt |
 | scan chains | four, balanced | 4 x 1,959 flops; a 256-bit flush through each passes on the final netlist | `make check-layout scan-flush` |
 | outputs after reset | never X or Z | none on the final netlist and the RTL | `make reset-x` |
 | pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout` |
-| bench | every run passes | 17 of 17 on the RTL (the BIST fault run among them), 24 of 24 gate-level runs on the synthesized and final netlists (memory BIST among them) | `signoff` bench, gatesim |
-| mutants | 85% and 70% caught | 100% (30 of 30), control 80% (16 of 20) | `signoff` mutants |
+| bench | every run passes | 17 of 17 on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | `signoff` bench, gatesim |
+| mutants | 85% and 70% caught | 93.3% of all mutants, 80.0% of control mutants; 4 control survivors listed under Open items | `signoff` mutants |
 | coverage | 90% lines and branches | 98.1% lines, 96.5% branches | `signoff` coverage |
-| IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.715% (101.9 mW); capture 1.451% (289.7 mW); BIST 0.991% (147.1 mW); shift 0.306% (60.8 mW) | `signoff` ir, `make capture-power bist-power shift-power` |
-| EM | 60% of the DC limit at 1.25 times | all 856,887 supply wires and vias within the bar in every mode; worst 0.511 of it in operation, 0.488 in BIST, 0.147 in shift, 0.693 in capture (Metal1 rails) (`make reports`, each mode on its own) | `make em` |
+| IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.72% (103.9 mW); capture 1.41% (273.2 mW); BIST 1.00% (147.3 mW); shift 0.31% (59.8 mW) (VDD; VSS at most 1.14%) | `signoff` ir, `make capture-power bist-power shift-power` |
+| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar in every mode (850,508 items); worst 0.480 of it in operation, 0.608 in BIST, 0.182 in shift, 0.831 in capture (Metal1, VSS) (`make reports`, each mode on its own); `make em` (operation and capture together) passes with the same worst | `make em` |
+| ECO | about 45 minutes at 8 threads | **missed**: 126 minutes (106 in make, 20 by hand), since every pass routes all 468 to 470 trunk nets again | runs/seventh-route.rst |
 
 ## Open items
 
 Each stands in `signoff/pending` or below, with its figure and cause
-(runs/sixth-route.rst).
+(runs/seventh-route.rst).
 
-- **Setup at slow**, -0.067 ns (TNS -0.146 ns, 3 endpoints) in operation,
-  BIST and capture: the read of u_ref_0 into the correlator loader's
-  ref_word_data registers. The memory's clock arrives 0.63 ns after the
-  registers', through a clock gate on a long wire. Attempts: clock gates
-  two levels above the leaves (worse, -1.42 ns at global route), ECO setup
-  repair with buffers at weak drivers (stops at -0.055 ns), useful skew on
-  the loader's registers in the ECO (the ECO's routing then failed,
-  GRT-0703). The run's pending list had no row for it, so its slack check
-  failed; the row is in the list now.
-- **Slew** at slow: 20 pins over their limit (worst 4.09 ns against
-  2.507 ns), from nets that the ECO's last pass routed long and that no
-  pass read again.
-- **Register clock-pin slew**: the loader's ref_wen[2] at 179.6 ps at
-  typical against 150 ps.
-- **rtl check**: write_addr[3] of the spectrum writer, behind a register
-  without reset that synthesis folds to its only value.
 - **Layout check, trunk_rule** (listed under check-layout): the global
-  route dropped the trunk rule from two trunk nets (GRT-0273); their wires
-  still meet the width rule.
-- **crossings**: failed in the run on scan chain 0's new end flop (adc_clk)
-  to scan_out[0]; the entry that lists it came after the run, and the
-  check passes with it on the same database.
-- The ECO takes 115 minutes, since every pass routes all 445 trunk nets
-  again; its routing also causes the slew misses above.
+  route dropped the trunk rule from clknet_3_7__leaf_u_core/adc_clk_int of
+  the ADC tree. Every trunk piece still meets twice the minimum width.
+- **Sign-off on the run's own configuration** failed on four pending rows
+  (setup, electrical, clocks, rtl) under which nothing failed, and on the
+  crossing entry for scan chain 0's old adc_clk end flop, which matched
+  nothing since the chain now ends on a core_clk flop. Rows and entry are
+  gone; `signoff run --only crossings,electrical,slack,clocks,rtl` on the
+  run's database passes with them removed (21, 37, 81, 29 and 7 items, runs/seventh-route.rst).
+- **ECO**: the stage stopped on its final check in the run (BIST address
+  bit 6 at 0.62 ns on two reference macros' pins against 0.60 ns, behind a
+  strong buffer); the fix came after the stage and ran by hand, so the run
+  is not one `make signoff` end to end. The ECO still routes every trunk
+  again in each pass: holding them as special nets crashed the router.
+- **Mutants**: four control mutants survive the bench, so their logic
+  needs better tests: win_ack inverted in the loader's rotation
+  (rtl/correlator_load.sv:169), group_end of the correlator sum never reset
+  (rtl/correlator_sum.sv:51), the tracker's SHIFT case stuck at 1 for
+  base_pos (rtl/tracker.sv:362), and capture's take stuck at 1 for prev_abs
+  (rtl/capture.sv:180).
+- **Bank-mux capture registers** stay where the placer puts them; they were
+  not moved to where the four banks' outputs meet.
+- The own checks ran by hand after the ECO's passes, with `make -o eco`,
+  because the `make signoff` target's own-check step started the ECO stage
+  again (stopped after 14 minutes, with no file of the final database
+  touched).
 - Not checked: antenna rules on the bond pads' and output pads' inputs
   (no gate area in their LEF); IOVDD and IOVSS drop; timing of the
   gate-level runs (zero delay). There are no scan test patterns.
 
-The release run's pending list was not empty, so `signoff run
-signoff/hopeite.toml --release` was not run.
+The pending list is not empty, so `signoff run signoff/hopeite.toml
+--release` was not run.
 
 ## Documents
 
@@ -115,6 +121,12 @@ It runs `signoff run signoff/hopeite.toml --only lock,design,bench,coverage,muta
 (design rules, the bench runs, coverage, mutants), synthesis and the flow
 through placement, `signoff --early` on the placed database in every mode,
 and the floorplan check with its rejection test.
+
+The flow runs every stage at 8 threads, a count fixed in the Makefile, so
+that each target reaches a stage with the same command and reuses its
+database: `make handoff`, `make reports` and the picture targets after
+`make signoff` rebuild nothing. The placer and router repeat their results
+only at one thread count.
 
 `make signoff` builds the chip to GDS (`make finish`) and its hand-off views
 (`make views`), runs `signoff run signoff/hopeite.toml` in every mode at
