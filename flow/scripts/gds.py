@@ -200,6 +200,25 @@ def square(pitch, shapes):
     return (pitch, pitch), (pitch, pitch), None, boxes
 
 
+def windows(region, size=50.0):
+    """The region cut into pieces by a grid of windows 5 nm apart: every piece lies inside the region and
+    inside one window, so no two pieces overlap or touch."""
+    bbox = region.bbox()
+    grid = db.Region()
+    x = bbox.left
+    while x < bbox.right:
+        y = bbox.bottom
+        while y < bbox.top:
+            grid.insert(db.Box(x, y, min(x + um(size), bbox.right + 1) - um(0.005), min(y + um(size), bbox.top + 1) - um(0.005)))
+            y += um(size)
+        x += um(size)
+    pieces = region & grid
+    total = sum(polygon.area() for polygon in pieces.each())
+    if total > region.area():
+        fail(f"the windows' pieces cover {total * dbu * dbu:.1f} um2, more than the room's {region.area() * dbu * dbu:.1f}")
+    return pieces
+
+
 def fill(region, name, tiles):
     """Tile region with each tile in turn, in what the one before left; returns the first layer's area in um2."""
     area = 0.0
@@ -212,10 +231,18 @@ def fill(region, name, tiles):
         left = db.Region()
         untouched = db.Region()
         # The routed layers leave one polygon with millions of holes, which
-        # fill_region scans row by row (21 minutes for Metal2). Broken into
-        # pieces it takes one, and the tiles lost at the cuts go to the
-        # smaller tiles after.
-        region = region.break_polygons(200, 0)
+        # fill_region scans row by row (21 minutes for Metal2). Cut into
+        # windows it takes one, and the tiles lost at the cuts go to the
+        # smaller tiles after. Until the eighth run the cut was
+        # break_polygons(200, 0), whose pieces of polygons with many holes
+        # reached over the holes and over one another: on Metal4 of that
+        # run's final database the first pass's pieces covered 5,079 um2
+        # more than the room and overlapped by 5,555 um2, and the second
+        # pass's by 78,101 um2, so that one pass laid two or three grids of
+        # tiles over the same place (66 M4Fil.b and 2 M4Fil.a2 markers in
+        # the spectra street). A cut by disjoint windows keeps every piece
+        # inside the room and apart from the others.
+        region = windows(region)
         # fill_region returns the pieces that took no tile at all apart from
         # the rest of those that took some. Until the fifth run they were
         # dropped, so the smaller tiles never reached the routed streets:
@@ -276,9 +303,9 @@ def clear_intruders(numbers, name, forbidden, spacing=None, fill_spacing=0.42):
     # 1 um Metal5 tiles of the third pass sat on 3.2 um tiles of the first,
     # 5,157 of them twice over, and the deck found 7,698 fill width, space
     # and maximum-width markers on Metal2 to Metal5. The cells go in the
-    # order of their passes, so a tile is kept only if it keeps fill_spacing
-    # from every tile kept before it, its own pass's included, and a place
-    # taken twice is kept once.
+    # order of their passes, and within a pass from the bottom row up, so a
+    # tile is kept only if it keeps fill_spacing from every tile kept before
+    # it, its own pass's included, and a place taken twice is kept once.
     fill_cells = sorted((cell.cell_index() for cell in stream.each_cell() if cell.name.startswith(f"{name}_FILL_")),
                         key=lambda index: int(stream.cell(index).name[len(name) + 6:]))
     placements = {index: [] for index in fill_cells}
@@ -292,38 +319,68 @@ def clear_intruders(numbers, name, forbidden, spacing=None, fill_spacing=0.42):
             placements[instance.cell_index].extend(
                 db.Trans(trans.rot, trans.is_mirror(), on_grid(trans.disp.x), on_grid(trans.disp.y))
                 for trans in instance.cell_inst.each_trans())
+    # Each tile is compared with every tile kept before it, its own pass's
+    # included, as it will be drawn: after the 5 nm snap. The eighth run's
+    # version compared a pass only with the passes before it, so the tiles
+    # of one pass that neighbouring pieces of room had put closer than the
+    # fill spacing all stayed. Two tiles too near are those less than the
+    # spacing apart in both x and y, so a pair at a diagonal counts by its
+    # larger gap, which is stricter than the deck's Euclidean distance.
+    # Kept tiles are found through a grid of buckets of 10 um.
+    gap = um(fill_spacing)
+    bucket = um(10.0)
+    buckets = {}
+
+    def cells_of(box, margin):
+        for bx in range((box.left - margin) // bucket, (box.right + margin) // bucket + 1):
+            for by in range((box.bottom - margin) // bucket, (box.top + margin) // bucket + 1):
+                yield bx, by
+
+    def too_near(box):
+        for key in cells_of(box, gap):
+            for other in buckets.get(key, ()):
+                if (max(box.left - other.right, other.left - box.right) < gap
+                        and max(box.bottom - other.top, other.bottom - box.top) < gap):
+                    return True
+        return False
+
     removed = 0
     crowded = 0
-    kept = db.Region()
     for index in fill_cells:
         cell = stream.cell(index)
         outline = cell.bbox()
-        unique = list({(trans.disp.x, trans.disp.y, trans.rot, trans.is_mirror()): trans
-                       for trans in placements[index]}.values())
+        unique = sorted({(trans.disp.x, trans.disp.y, trans.rot, trans.is_mirror()): trans
+                         for trans in placements[index]}.values(),
+                        key=lambda trans: (trans.disp.y, trans.disp.x, trans.rot, trans.is_mirror()))
         removed += len(placements[index]) - len(unique)
         boxes = db.Region()
         boxes.merged_semantics = False
         for trans in unique:
             boxes.insert(outline.transformed(trans))
         doomed = {(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in boxes.overlapping(bad).each())}
-        near = {(box.left, box.bottom, box.right, box.top)
-                for box in (polygon.bbox() for polygon in boxes.overlapping(kept.sized(um(fill_spacing) - 1)).each())}
-        crowded += len(near - doomed)
-        doomed |= near
         fresh = stream.create_cell(cell.name + "_KEPT")
         fresh.copy_shapes(cell)
         for trans in unique:
             box = outline.transformed(trans)
             if (box.left, box.bottom, box.right, box.top) in doomed:
                 removed += 1
-            else:
-                top.insert(db.CellInstArray(fresh.cell_index(), trans))
-                kept.insert(box)
+                continue
+            if too_near(box):
+                crowded += 1
+                removed += 1
+                continue
+            top.insert(db.CellInstArray(fresh.cell_index(), trans))
+            for key in cells_of(box, 0):
+                buckets.setdefault(key, []).append(box)
         old_name = cell.name
         stream.delete_cell(index)
         fresh.name = old_name
     step(f"{name} fill: {bad.count()} tiles overlapped drawn shapes or keep-outs, {crowded} came too near"
          f" an earlier tile, {removed} removed in all")
+    # what stays, as the deck's density reads it
+    for number in numbers:
+        shapes = db.Region(top.begin_shapes_rec(stream.layer(number, 22)))
+        step(f"{name} fill on layer {number}: {shapes.count()} tiles kept, {100 * shapes.area() / die_box.area():.2f}% of the die")
     return removed
 
 
@@ -364,14 +421,14 @@ if not args.no_fill:
         # and wires (21 shorts at sign-off's LVS). Each tile is checked
         # against the keep-out again here.
         clear_intruders([number], name, big_keepout([number], 1.0) + outside, 0.45)
-        step(f"{name} fill {100 * area / die_area:.1f}% of the die")
+        step(f"{name} fill laid over {100 * area / die_area:.1f}% of the die before the checks above")
 
     # TopMetal1 and TopMetal2
     for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
         room = base - drawn(number).sized(um(3.1)) - big_keepout([number], 5.0)
         area = fill(room, name, [square(10.0, [(number, 7.0)]), square(8.0, [(number, 5.0)])])
         clear_intruders([number], name, big_keepout([number], 5.0) + outside, 3.1)
-        step(f"{name} fill {100 * area / die_area:.1f}% of the die")
+        step(f"{name} fill laid over {100 * area / die_area:.1f}% of the die before the checks above")
 
     # Activ and GatPoly fill
     # Front-end fill keeps 2 um off every cell outline, which covers the cells'
@@ -381,7 +438,7 @@ if not args.no_fill:
     room = base - cell_outlines.sized(um(2.0))
     area = fill(room, "Activ", [square(5.0, [(1, 3.4), (5, 3.76)]), square(2.6, [(1, 1.4), (5, 1.76)])])
     clear_intruders([1, 5], "Activ", cell_outlines.sized(um(2.0)) + outside, fill_spacing=0.8)
-    step(f"Activ fill {100 * area / die_area:.1f}% of the die")
+    step(f"Activ fill laid over {100 * area / die_area:.1f}% of the die before the checks above")
 
 # Output
 options = db.SaveLayoutOptions()
