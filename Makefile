@@ -26,7 +26,7 @@ SETUP        = flow/scripts/setup.tcl
 # a constraint that matches nothing fails the stage
 UNMATCHED    = --fail-on '\[WARNING STA-[0-9]+\] .* not found'
 
-.PHONY: all synth floorplan place timing cts groute finish signoff early droute eco views check-floorplan check-layout test-check-layout \
+.PHONY: all synth floorplan place timing cts groute finish signoff early droute eco eco-final-check test-eco-final views check-floorplan check-layout test-check-layout \
         test-check-floorplan scan-chains scan-flush reset-x test-gate capture-power shift-power bist-power em test-em picture picture-routed tcl ci clean unit model fiber-cycles \
         mutant-proofs test-mutant-proofs
 
@@ -100,22 +100,25 @@ droute: groute
 # routing of each pass makes some nets long (the third run's sign-off found
 # 83 slew misses at slow, a 373 um net routed at five times its estimated
 # load among them, and the fifth run's three load misses came from its last
-# pass).
-ECO_PASS = ECO_STEP=extract $(OPENROAD) flow/scripts/eco.tcl && ECO_STEP=repair $(OPENROAD) flow/scripts/eco.tcl
+# pass). The stage then reads every mode at every sign-off corner and ends
+# only if no slack is negative (flow/scripts/eco.sh, eco_final.py).
 eco: droute
 	@$(STAGE) eco --log $(FLOW_DIR)/logs/5_3_eco.log \
-	  --inputs $(FLOW_DIR)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl $(SDC_FILES) \
+	  --inputs $(FLOW_DIR)/5_2_route.odb flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_final.py \
+	    flow/scripts/timing.tcl flow/scripts/extract.tcl $(SDC_FILES) \
 	  --outputs $(FLOW_DIR)/5_3_eco.odb $(UNMATCHED) -- \
-	  bash -c 'set -e; rm -f $(FLOW_DIR)/5_3_*.clean; \
-	    export ECO_CORNER=fast ECO_IN=5_2_route ECO_OUT=5_3_hold_fast; $(ECO_PASS); \
-	    export ECO_CORNER=slow ECO_IN=5_3_hold_fast; \
-	    for pass in 1 2 3 4 5; do \
-	      export ECO_OUT=5_3_slow_$$pass ECO_CHECK=$$((pass > 1)) ECO_FINAL=$$((pass == 5)); $(ECO_PASS); \
-	      export ECO_IN=$$ECO_OUT; \
-	      if [ -f $(FLOW_DIR)/$$ECO_OUT.clean ]; then break; fi; \
-	    done; \
-	    cp $(FLOW_DIR)/$$ECO_IN.odb $(FLOW_DIR)/5_3_eco.odb'
+	  env OPENROAD="$(OPENROAD)" PYTHON=python3 bash flow/scripts/eco.sh
 	@$(MAKE) --no-print-directory timing STAGE_DB=5_3_eco
+
+# the ECO's final check alone, on any database of the flow folder:
+# make eco-final-check ECO_DB=5_3_eco
+ECO_DB ?= 5_3_eco
+eco-final-check:
+	OPENROAD="$(OPENROAD)" python3 flow/scripts/eco_final.py --db $(ECO_DB)
+
+# the final check must sort planted report sets: clean, hold to repair, fail
+test-eco-final:
+	bash tests/eco_final_rejects.sh
 
 # final database, netlist and DEF, then the GDS with seal ring and fill
 finish: eco
@@ -237,6 +240,7 @@ ci:
 	$(MAKE) --no-print-directory place
 	signoff run signoff/hopeite.toml --early $(FLOW_DIR)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
+	bash tests/eco_final_rejects.sh
 
 # any script in the flow's environment: make tcl SCRIPT=file.tcl
 tcl:
