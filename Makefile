@@ -26,7 +26,7 @@ SETUP        = flow/scripts/setup.tcl
 # a constraint that matches nothing fails the stage
 UNMATCHED    = --fail-on '\[WARNING STA-[0-9]+\] .* not found'
 
-.PHONY: all synth floorplan place timing cts groute finish signoff early droute eco eco-final-check test-eco-final views check-floorplan check-layout test-check-layout \
+.PHONY: all synth floorplan place timing cts groute finish signoff early droute eco eco-final-check test-eco-final test-fill-spacing views check-floorplan check-layout test-check-layout \
         test-check-floorplan scan-chains scan-flush reset-x test-gate capture-power shift-power bist-power em test-em picture picture-routed tcl ci clean unit model fiber-cycles \
         mutant-proofs test-mutant-proofs
 
@@ -119,6 +119,11 @@ eco-final-check:
 # the final check must sort planted report sets: clean, hold to repair, fail
 test-eco-final:
 	bash tests/eco_final_rejects.sh
+
+# fill tiles kept apart: planted pairs, the eighth run's faults among them
+test-fill-spacing:
+	python3 tests/fill_spacing_test.py
+	python3 tests/fill_spacing_test.py
 
 # final database, netlist and DEF, then the GDS with seal ring and fill
 finish: eco

@@ -10,6 +10,9 @@ import time
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from fill_spacing import KeptTiles  # noqa: E402
+
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--out", required=True)
@@ -325,25 +328,9 @@ def clear_intruders(numbers, name, forbidden, spacing=None, fill_spacing=0.42):
     # of one pass that neighbouring pieces of room had put closer than the
     # fill spacing all stayed. Two tiles too near are those less than the
     # spacing apart in both x and y, so a pair at a diagonal counts by its
-    # larger gap, which is stricter than the deck's Euclidean distance.
-    # Kept tiles are found through a grid of buckets of 10 um.
-    gap = um(fill_spacing)
-    bucket = um(10.0)
-    buckets = {}
-
-    def cells_of(box, margin):
-        for bx in range((box.left - margin) // bucket, (box.right + margin) // bucket + 1):
-            for by in range((box.bottom - margin) // bucket, (box.top + margin) // bucket + 1):
-                yield bx, by
-
-    def too_near(box):
-        for key in cells_of(box, gap):
-            for other in buckets.get(key, ()):
-                if (max(box.left - other.right, other.left - box.right) < gap
-                        and max(box.bottom - other.top, other.bottom - box.top) < gap):
-                    return True
-        return False
-
+    # larger gap, which is stricter than the deck's Euclidean distance
+    # (flow/scripts/fill_spacing.py, tested by tests/fill_spacing_test.py).
+    kept = KeptTiles(um(fill_spacing), um(10.0))
     removed = 0
     crowded = 0
     for index in fill_cells:
@@ -365,13 +352,11 @@ def clear_intruders(numbers, name, forbidden, spacing=None, fill_spacing=0.42):
             if (box.left, box.bottom, box.right, box.top) in doomed:
                 removed += 1
                 continue
-            if too_near(box):
+            if not kept.keep((box.left, box.bottom, box.right, box.top)):
                 crowded += 1
                 removed += 1
                 continue
             top.insert(db.CellInstArray(fresh.cell_index(), trans))
-            for key in cells_of(box, 0):
-                buckets.setdefault(key, []).append(box)
         old_name = cell.name
         stream.delete_cell(index)
         fresh.name = old_name
