@@ -140,6 +140,13 @@ Each stands in `signoff/pending` or below, with its figure and cause
   93.3% of all mutants and 80.0% of control mutants by the design's own
   bench (100% and 80.0% with the bistfail bench), with these four
   survivors, 12 bench runs passing and 98.1% lines and 96.5% branches.
+- **Memory clock lead**: the tree clocks every memory 0.55 ns ahead of
+  its capture registers, one figure for all twelve. At global route of the
+  eighth run that put u_ref_2 0.850 ns ahead (the reference banks at
+  +0.399, +0.695, +0.850 and +0.696 ns), and the lead comes off the setup
+  time of the macro's inputs; the eighth run's GRT-0703 stop was on a move
+  at u_ref_2's A_DIN. A lead set for each macro waits for after release
+  1.0.
 - **Bank-mux capture registers** stay where the placer puts them, not where
   the four banks' outputs meet. They need no move while every memory clock
   leads its capture registers and the read closes (+0.182 ns in the seventh
@@ -179,7 +186,10 @@ The test command, run by CI through `.ci/run`, is
 It runs `signoff run signoff/hopeite.toml --only lock,design,bench,coverage,mutants`
 (design rules, the bench runs, coverage, mutants), synthesis and the flow
 through placement, `signoff --early` on the placed database in every mode,
-and the floorplan check with its rejection test.
+the floorplan check with its rejection test, and two tests of flow scripts
+on planted inputs: the ECO's final check on ten report sets
+(`make test-eco-final`) and the fill's tile spacing on ten pairs of tiles
+(`make test-fill-spacing`).
 
 The flow runs every stage at 8 threads, a count fixed in the Makefile, so
 that each target reaches a stage with the same command and reuses its
