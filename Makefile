@@ -123,7 +123,6 @@ test-eco-final:
 # fill tiles kept apart: planted pairs, the eighth run's faults among them
 test-fill-spacing:
 	python3 tests/fill_spacing_test.py
-	python3 tests/fill_spacing_test.py
 
 # final database, netlist and DEF, then the GDS with seal ring and fill
 finish: eco
@@ -246,6 +245,7 @@ ci:
 	signoff run signoff/hopeite.toml --early $(FLOW_DIR)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
 	bash tests/eco_final_rejects.sh
+	python3 tests/fill_spacing_test.py
 
 # any script in the flow's environment: make tcl SCRIPT=file.tcl
 tcl:
