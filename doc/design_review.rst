@@ -139,3 +139,22 @@ in its ECO, and the capture column before it):
   into u_ref_1), but it is no
   sign-off, so the seventh run's figures above stay the latest signed ones.
 - R2-4 holds on the trial's database: no falling-edge scan flop.
+
+Status after the rehearsal of the back half (runs, rehearsal at commit
+3bf612d, and fill spacing):
+
+- DR-10 and DR-12: the rehearsal redid the ECO and everything after it on
+  the eighth run's routed database, with the ECO now ending on every mode
+  at every sign-off corner. Sign-off met setup in every mode at every
+  corner (+0.016 ns at slow, on the register file's read from
+  u_spi/bus_addr[10]); the worst read from a memory is u_ref_0 into the
+  loader's ref_word_data[21] at +0.318 ns, and the worst path into a memory
+  input u_ref_2's A_DIN[28] at +0.288 ns. Hold at the macro inputs is met
+  (+0.031 ns at fast, ref_din[203] into u_ref_3's A_DIN[11]). The memory
+  clock lead is the eighth run's: at global route every memory leads its
+  capture registers by at least 0.368 ns, the reference banks by 0.399,
+  0.695, 0.850 and 0.696 ns. The rehearsal is no sign-off (its record of
+  figures was not renewed), so the seventh run's figures above stay the
+  latest signed ones until the release run.
+- R2-4 holds on the rehearsal's database: no falling-edge scan flop
+  (``make check-layout``).

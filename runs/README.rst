@@ -32,6 +32,9 @@ run                 stage     WNS (ns) TNS (ns)  hold (ns) overflow DRC     area
 `adc-column`_       groute    -0.196   -0.53     -0.191    0        not run not read
 `eighth-route`_     groute    -0.196   -0.53     -0.191    0        not run not read
 `eighth-route`_     ECO       stopped  stopped   stopped   0        not run not read
+`fill-spacing`_     GDS       not run  not run   not run   not run  0       not read
+`rehearsal`_        ECO       +0.016   0         +0.032    0        0 (DRT) 1.15 cells, 1.54 macros
+`rehearsal`_        sign-off  +0.016   0         +0.031    0        0       1.15 cells, 1.54 macros
 =================== ========= ======== ========= ========= ======== ======= ===================
 
 .. _first-placement: first-placement.rst
@@ -46,6 +49,8 @@ run                 stage     WNS (ns) TNS (ns)  hold (ns) overflow DRC     area
 .. _seventh-route: seventh-route.rst
 .. _adc-column: adc-column.rst
 .. _eighth-route: eighth-route.rst
+.. _fill-spacing: fill-spacing.rst
+.. _rehearsal: rehearsal.rst
 
 ``signoff.csv`` holds the figures that ``signoff run ... --record`` wrote in the
 latest whole sign-off (generated; the run is named in the table above).
