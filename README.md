@@ -33,11 +33,23 @@ The fix (commit 8d5342d) puts a sizing-only repair first. The same
 database, finished by hand as a trial, kept the trunk rule on every trunk
 at the layout check and met setup in every mode (+0.240 ns at slow), but
 missed hold in shift mode at the fast corner by 0.147 ns on scan_en; the
-ECO's scan_en margin is now 0.6 ns (commit 8fe4c04, not yet run). Its DRC
-failed on Metal4 fill in the spectra street (66 spacing and 2 width
-markers), which the seventh run's fill did not show. The release run has
-to start again from a clean checkout once the fill is mended. Until it passes, the figures
-below stay those of the seventh run.
+ECO's scan_en margin is now 0.6 ns (commit 8fe4c04). Its DRC failed on
+Metal4 fill in the spectra street (66 spacing and 2 width markers): the
+fill script's pieces of room overlapped, so one pass laid two or three
+grids of tiles on one place, and tiles of one pass were never compared
+with each other. Both are mended (runs/fill-spacing.rst), and the GDS that
+the mended script makes from the trial's final database passes the kit's
+DRC with no marker. The ECO stage now ends on every mode at every sign-off
+corner and repairs a fast-corner hold miss before it ends.
+
+A rehearsal of the back half at commit 3bf612d (runs/rehearsal.rst) took
+the eighth run's build up to detailed routing and ran `make signoff` on it
+with nothing done by hand. Every check of sign-off and every own check
+passed, with DRC clean and setup +0.016 ns at slow, except the record of
+figures, which compares with the seventh run's and which only a run with
+`--record` renews. It is no sign-off. The release run, one `make signoff`
+with `--record` from a clean checkout, comes next. Until it passes, the
+figures below stay those of the seventh run.
 
 ## Targets and results
 
@@ -98,9 +110,14 @@ Each stands in `signoff/pending` or below, with its figure and cause
   62 minutes. The ECO still routes every trunk again in each pass: holding
   them as special nets crashed the router. That, and routing only the
   changed nets, waits for the first metal-only ECO after release 1.0.
-  The ECO's own checks read the slow corner only, so a hold miss at the
-  fast corner that the slow passes cause (as on scan_en in the eighth
-  run's trial) is first seen by sign-off.
+  Since commit 3bf612d the stage ends on a final check of every mode at
+  the slow, typical and fast corners (flow/scripts/eco_final.py, one
+  session each with its own extraction): a hold miss at fast or typical
+  gets a fast hold pass and the slow passes check again, three rounds at
+  most, and any other negative slack fails the stage. On the eighth run's
+  trial database it found the shift-mode hold miss at fast (-0.147 ns)
+  that only sign-off had seen; in the rehearsal it passed in its first
+  round (75.2 minutes for the whole stage).
 - **Release run**: no `make signoff` from a clean checkout has yet run to
   its verdict without a hand on it.
 - **Mutants**: four control mutants survive the bench, and no bench case
