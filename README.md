@@ -124,8 +124,9 @@ Each stands in `signoff/pending` or below, with its figure and cause
   register file's read (u_spi/bus_addr[10] to u_regs/register_data[25];
   the next endpoints at +0.027 and +0.071 ns). The stages repeat exactly
   at 8 threads, so the release run is expected to give the same figure,
-  but a run that differs in any stage has almost no room. The ECO repairs
-  to a 0.2 ns setup margin and stopped short of it here.
+  but a run that differs in any stage has almost no room. The ECO's passes
+  repair with a 0.2 ns setup margin, but the stage stops at the first pass
+  whose check finds setup met, here at +0.016 ns.
 - **Mutants**: four control mutants survive the bench, and no bench case
   can catch them, because each one changes its register only in cycles in
   which nothing reads it. Sign-off's own proof leaves them undecided, so
