@@ -4,18 +4,18 @@ hopeite,bench_bist_to_ns,142555
 hopeite,bench_capture_from_ns,29538
 hopeite,bench_capture_to_ns,38426
 hopeite,bench_fiber_cycles,10190
-hopeite,cell_area_um2,1.14723e+06
+hopeite,cell_area_um2,1.14597e+06
 hopeite,core_area_um2,5.14382e+06
 hopeite,die_area_um2,8.9626e+06
 hopeite,die_squareness_um,0
-hopeite,excepted_endpoints,9800
+hopeite,excepted_endpoints,9792
 hopeite,exceptions,29
-hopeite,hold_slack_ns,0.01123
+hopeite,hold_slack_ns,0.031346
 hopeite,max_delays_ns,8.68
 hopeite,multicycles,3
 hopeite,period_ns,8.68
-hopeite,power_mw,103.906
-hopeite,setup_slack_ns,0.181593
+hopeite,power_mw,103.894
+hopeite,setup_slack_ns,0.016183
 hopeite,synth_cells,57764
-hopeite,timed_endpoints,84680
-hopeite,wire_length_um,4.55661e+06
+hopeite,timed_endpoints,84632
+hopeite,wire_length_um,4.55059e+06
