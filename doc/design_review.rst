@@ -60,9 +60,9 @@ Second reading
 ===== ============================================== ======== ======================================================== ==========================================
 id    failing case                                   severity fix                                                      covered by
 ===== ============================================== ======== ======================================================== ==========================================
-R2-1  a segment equal to its reference has a          serious  fit from the signed neighbour difference (cr - cl) / c0, model check on random speckle; bench run
-      symmetric peak; with both neighbours at 0.1              inverted by a table, so equal neighbours read exactly    test=fraction
-      of the peak the larger-neighbour fit reads                zero
+R2-1  a segment equal to its reference has a          serious fit from the signed neighbour difference                  model check on random speckle; bench run
+      symmetric peak; with both neighbours at 0.1             (cr - cl) / c0, inverted by a table, so equal             test=fraction
+      of the peak the larger-neighbour fit reads              neighbours read exactly zero
       +0.24 or -0.24 lag, picked by noise
 R2-2  a sweep with 2,047 crossings never completes,   serious  capture ends at TIMEOUT ADC samples or at a second       bench run test=errors
       or takes its last sample from the next sweep,             trigger; the sweep is dropped and flagged, its pair
@@ -158,3 +158,33 @@ Status after the rehearsal of the back half (runs, rehearsal at commit
   latest signed ones until the release run.
 - R2-4 holds on the rehearsal's database: no falling-edge scan flop
   (``make check-layout``).
+
+Status after the release run (runs, release run: release 1.0, at commit
+5787aa4):
+
+- The release run is signed off: one ``make signoff`` from a clean checkout
+  in an empty build folder gave SIGNOFF PASS, and ``signoff run
+  --release`` on its database gave SIGNOFF PASS. Its final database is bit
+  for bit the rehearsal's, so the figures of the rehearsal above are now
+  signed ones.
+- DR-10 and DR-12 hold: setup is met in every mode at every corner
+  (+0.016 ns at slow, on the register file's read from
+  u_spi/bus_addr[10]); the worst read from a memory is u_ref_0 into the
+  loader's ref_word_data[21] at +0.318 ns, and the worst path into a memory
+  input u_ref_2's A_DIN[28] at +0.288 ns. Hold at the macro inputs is met
+  (+0.031 ns at fast, ref_din[203] into u_ref_3's A_DIN[11]). At global
+  route every memory leads its capture registers by at least 0.368 ns, the
+  reference banks by 0.399, 0.695, 0.850 and 0.696 ns.
+- DR-13 holds, with 43 ps: every output meets hold at the fast corner
+  (res_valid the worst, res_data[7] at +0.054 ns; ``make reports``).
+- DR-11 holds for IR: capture drops 1.45% on VDD and 1.18% on VSS at
+  283.4 mW against 1.6% (``make capture-power``).
+- R2-3 and the EM half of DR-11 hold: ``make em`` (operation and capture
+  together) passes on all 850,602 supply wires and vias, and ``make
+  reports`` finds each of the four modes on its own within 60% of the DC
+  limit at 1.25 times the current (worst 0.764 of the bar, in capture).
+- R2-4 holds: no falling-edge scan flop (``make check-layout``).
+- DR-7 holds on the release run: scan_en is timed in shift against its
+  10 ns input budget (+22.045 ns of setup at slow, ``make reports``).
+  DR-9 holds: the layout check finds the 83 pads on their edges in the
+  planned order, and sign-off's goals check the die at 2,993.76 um square.

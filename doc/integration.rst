@@ -9,12 +9,13 @@ This note collects what a board designer and a test engineer need. Ports,
 registers and the result frame are specified in the interface document
 (Hopeite-OFDR interface specification), which this note does not repeat.
 
-The design is not signed off. Every figure below comes from the seventh
-run (runs, seventh run: channels, memory clocks and the ECO's own check),
-the flow from a clean checkout of commit a1ff41c whose last two ECO passes
-and later stages ran at commit 398d266, and from ``make reports`` and
-``make handoff`` on its database. Where a figure comes from somewhere else,
-that is said next to it.
+This note describes release 1.0, the release run (runs, release run:
+release 1.0): the flow from a clean checkout of commit 5787aa4 in an
+empty build folder, with no stage run by hand, signed off by that run's
+``make signoff`` and by ``signoff run --release`` on its database. Every
+figure below comes from that run and from ``make reports`` and ``make
+handoff`` on its database. Where a figure comes from somewhere else, that
+is said next to it.
 
 Supplies
 --------
@@ -32,22 +33,22 @@ The pad instance is ``u_pad_<name>``, and the edge letter is part of the
 name. VDD and VSS feed a core ring on TopMetal1 and TopMetal2. The IR
 figures below assume that all six VDD and all six VSS pads are bonded.
 
-Core power and static IR drop of the seventh run (signoff power and ir at the
+Core power and static IR drop of the release run (signoff power and ir at the
 typical corner, each mode on its own bench run; the bar is 1.6% for each
 case):
 
 ========================= ========= ============ ============
 case                      power     VDD drop     VSS drop
 ========================= ========= ============ ============
-operation (workload run)  103.9 mW  0.72%        0.60%
-memory BIST               147.3 mW  1.00%        0.84%
-scan shift at 25 MHz      59.8 mW   0.31%        0.25%
-at-speed capture          273.2 mW  1.41%        1.14%
+operation (workload run)  103.9 mW  0.72%        0.62%
+memory BIST               147.8 mW  1.02%        0.85%
+scan shift at 25 MHz      61.4 mW   0.32%        0.26%
+at-speed capture          283.4 mW  1.45%        1.18%
 ========================= ========= ============ ============
 
 The figures cover the core alone. The pads' own current was left out, and
 IOVDD and IOVSS were not analysed. At-speed capture is the peak, which at
-1.2 V is about 230 mA on VDD.
+1.2 V is about 236 mA on VDD.
 
 Pad ring and bond pads
 ----------------------
@@ -58,8 +59,9 @@ edge, with corner cells and pad fillers between them. Each I/O cell carries a
 edge. The seal ring runs 32.2 um to 36.4 um inside the die edge. Pads are
 numbered counterclockwise from the north end of the west edge, and their
 bond pads are evenly pitched along each edge. The centres below are in die
-coordinates with the origin at the southwest corner, read from the sixth
-run's final database.
+coordinates with the origin at the southwest corner, first read from the
+sixth run's final database; the release run's hand-off pad table
+(hopeite_chip_pads.tsv) gives the same centres.
 
 ===== ====== ===================== ===================================================================
 pads  edge   bond-pad centres (um) pads in order of their numbers
@@ -115,7 +117,7 @@ in each clock domain, so core_clk and adc_clk must be running when rst_n
 rises. The first SPI frame may start 200 ns after rst_n rises. While
 rst_n is low, sw_en, res_valid, irq, spi_miso, res_data and sw_sel are 0 and
 res_clk is low. ``make reset-x`` found no output at X or Z from reset on, on
-the seventh run's final netlist and on the RTL.
+the release run's final netlist and on the RTL.
 
 The two command resets (CTRL.DP_RESET and CTRL.ADC_RESET) are self-timed
 and also need adc_clk running. The SPI logic is reset while spi_cs_n is
@@ -129,26 +131,26 @@ Budgets are given at the pads. The constraint column names the commands
 that hold them in the functional and BIST modes (flow/sdc/func.sdc and
 bist.sdc, which source mission.tcl and async.tcl). flow/sdc/electrical.tcl
 adds 0.26 ns of setup and 0.05 ns of hold uncertainty and a 5% derate in
-every mode. Slack is the seventh run's worst at
+every mode. Slack is the release run's worst at
 any of the slow, typical and fast corners (``make reports``, whose port budgets agree with sign-off; the switch row from sign-off's own reports).
 
 =============== =========================================== ============================= ================= ================
 interface       requirement at the pads                     constraint                    setup slack       hold slack
 =============== =========================================== ============================= ================= ================
-ADC             adc_main and adc_aux change 1.5 ns to       set_input_delay -max 8.0      +7.805 ns         +0.527 ns
-                8.0 ns after the rising edge of adc_clk;    -min 1.5 against adc_clk      (adc_aux[4],      (adc_aux[8],
+ADC             adc_main and adc_aux change 1.5 ns to       set_input_delay -max 8.0      +7.573 ns         +0.613 ns
+                8.0 ns after the rising edge of adc_clk;    -min 1.5 against adc_clk      (adc_aux[6],      (adc_aux[9],
                 the chip samples on the next rising edge                                  slow)             slow)
-result port     res_data and res_valid change on the        set_output_delay -max 7.8     +6.449 ns         +0.038 ns
-                rising edge of res_clk; the receiver        -min 0.0 against res_clk,     (res_data[2],     (res_data[7],
+result port     res_data and res_valid change on the        set_output_delay -max 7.8     +6.672 ns         +0.043 ns
+                rising edge of res_clk; the receiver        -min 0.0 against res_clk,     (res_data[2],     (res_valid,
                 samples them on the next rising edge with   a clock generated on the      slow)             fast)
                 at most 7.8 ns setup and 0 ns hold          port
-SPI inputs      spi_mosi and spi_cs_n change within 20 ns   set_input_delay -max 20.0     +26.953 ns        +0.150 ns
-                after a rising edge of spi_sclk (mode 0)    -min 0.0 against spi_sclk     (spi_cs_n, slow)  (spi_mosi, fast)
-SPI output      spi_miso is launched on a rising edge of    set_output_delay -max 20.0    +21.466 ns        +2.354 ns
+SPI inputs      spi_mosi and spi_cs_n change within 20 ns   set_input_delay -max 20.0     +26.806 ns        +0.149 ns
+                after a rising edge of spi_sclk (mode 0)    -min 0.0 against spi_sclk     (spi_cs_n, slow)  (spi_cs_n, fast)
+SPI output      spi_miso is launched on a rising edge of    set_output_delay -max 20.0    +21.544 ns        +2.363 ns
                 spi_sclk and sampled by the master on the   -min 0.0 against spi_sclk     (slow)            (fast)
                 next rising edge
-switch, irq     sw_sel, sw_en and irq are levels, read long set_max_delay 8.68 to the     +2.294 ns         not checked
-                after they change                           ports, no hold check          (sw_sel[1], slow)
+switch, irq     sw_sel, sw_en and irq are levels, read long set_max_delay 8.68 to the     +2.246 ns         not checked
+                after they change                           ports, no hold check          (sw_sel[2], slow)
 sweep_trig      asynchronous, synchronized in the chip      set_max_delay 8.68, no hold   not a budget      not checked
 =============== =========================================== ============================= ================= ================
 
@@ -179,28 +181,28 @@ with test_mode at 0 followed by an rst_n pulse.
 
 While shifting, the tester changes scan_in and scan_en 0 ns to 10 ns after
 a rising edge of core_clk at the pins, and reads scan_out 10 ns before the
-next one. In the seventh run shift met setup with +0.534 ns at the slow
-corner and hold with +0.011 ns at the fast corner. Capture uses one core_clk
-period of 8.68 ns with scan_en low and met setup with +0.182 ns (slow) on
-the reference read, as operation did. The other inputs are held steady by the tester between shift and capture, and are
+next one. In the release run shift met setup with +1.243 ns at the slow
+corner and hold with +0.031 ns at the fast corner. Capture uses one core_clk
+period of 8.68 ns with scan_en low and met setup with +0.016 ns (slow) on
+the register file's read, as operation did. The other inputs are held steady by the tester between shift and capture, and are
 bounded to one core period with no hold check.
 
 The four chains were stitched after placement, balanced and ordered by
 location (a serpentine over 50 um bands from south to north), so chain 0
 covers the south of the core and chain 3 the north. None inverts, none
 needs a lockup latch, and there is no falling-edge flip-flop. Chain n runs
-from scan_in[n] to scan_out[n]. The lengths and last flops are from the
-placement log of the seventh run, the first flops were traced from the scan_in
-pads in its final netlist, and ``make scan-flush`` shifted 256 bits through
-each chain of that netlist with no mismatch:
+from scan_in[n] to scan_out[n]. The lengths and the first and last flops
+are from the scan-chain description of the release run's final netlist
+(below), and ``make scan-flush`` shifted 256 bits through each chain of
+that netlist with no mismatch:
 
 ===== ====== ======================================== ========================================
 chain flops  first flop, after scan_in                last flop, before scan_out
 ===== ====== ======================================== ========================================
-0     1,959  u_core/u_capture/aux_port[6]             u_core/u_capture/u_fifo/rd_data[18]
-1     1,959  u_core/u_capture/u_fifo/storage[2][17]   u_core/u_capture/found_valid
-2     1,959  u_core/u_track/u_divider/q8[6]           u_core/u_corr/u_load/queue[10][2]
-3     1,959  u_core/u_track/trk_din[9]                u_core/u_corr/reference_ring[8][13]
+0     1,959  u_core/u_capture/aux_port[9]             u_core/u_capture/u_divider/tag[0][5]
+1     1,959  u_core/u_capture/u_divider/tag[0][8]     u_core/u_result/records[11][23]
+2     1,959  u_core/u_spec_1/b_dout[31]               u_core/u_corr/u_load/queue[12][2]
+3     1,959  u_core/u_corr/u_load/queue[13][2]        u_core/u_corr/reference_ring[11][13]
 ===== ====== ======================================== ========================================
 
 That is all 7,836 flip-flops of the chip. Flop names are given without the
@@ -251,7 +253,7 @@ flop         chain, position, instance, cell, output pin on the chain,
              clock mux in operation (``-`` for none), reset net
 ============ ==================================================================
 
-The header of the seventh run's file reads as follows, with the tabs shown as
+The header of the release run's file reads as follows, with the tabs shown as
 spaces::
 
     clock   core_clk    rise        0           40.0    8.68
@@ -269,14 +271,14 @@ A flop holds the scan_in bit inverted when its inversion from scan-in is 1,
 and scan_out shows the flop's value inverted when its inversion to scan-out
 is 1. For example, the line::
 
-    flop  0  0  u_core/u_capture/aux_port[6]$_DFF_P_  sg13g2_sdfrbpq_1  Q  0  0  rise  u_core/u_clocks/u_adc_mux/u_cell  tie
+    flop  0  0  u_core/u_capture/aux_port[9]$_DFF_P_  sg13g2_sdfrbpq_1  Q  0  0  rise  u_core/u_clocks/u_adc_mux/u_cell  tie
 
 says that this register is the first flop of chain 0, takes scan_in[0]
 uninverted, leaves the chain through Q, and is on adc_clk in operation and
 on core_clk in test mode. Its reset is tied high.
 
 In test mode the three clock muxes pass core_clk, so every chain flop
-shifts on the rising edge of core_clk. In the seventh run 7,471 flops are on
+shifts on the rising edge of core_clk. In the release run 7,471 flops are on
 core_clk directly and 365 come through the muxes (261 through the ADC mux,
 93 through the SPI mux and 11 through the result-clock mux). The twelve
 memory clock gates (sg13g2_slgcp_1) have their test enable on test_mode and
@@ -291,10 +293,9 @@ its chain through Q, and no flop shifts on a falling edge.
 The scan flush reads the file as well. It compares the file with the
 netlist record by record and fails on any difference, and the bench takes
 its lengths, inversions, shift period and held values from the file. On the
-seventh run's final netlist the file (7,884 lines) agreed with the netlist
-and 256 bits went through each chain with no mismatch. The seventh run's
-hand-off folder was collected before this file existed and does not
-contain it.
+release run's final netlist the file (7,884 lines) agreed with the netlist
+and 256 bits went through each chain with no mismatch. The release run's
+hand-off folder contains it.
 
 Memory BIST
 -----------
@@ -333,7 +334,7 @@ bits 10:7   u_ref_0 to 3       RM_IHPSG13_1P_512x64_c2_bm_bist
 bit 11      u_trk              RM_IHPSG13_1P_256x64_c2_bm_bist
 =========== ================== =================================
 
-On the seventh run's final netlist the bench's BIST run (``signoff``,
+On the release run's final netlist the bench's BIST run (``signoff``,
 gatesim, run test=bist, zero delay with the kit's memory models) passed, from three random starts and from all ones.
 It starts BIST by that SPI write, reads STATUS 0x0000000D, BIST_FAIL 0 and
 IRQ_STATUS.BIST over SPI, and sees irq rise. From the BIST_START write to
@@ -347,7 +348,9 @@ or B, all twelve macros in turn. Each BIST run must end with BIST_DONE set
 and BIST_PASS clear, BIST_FAIL holding that macro's bit alone, and
 IRQ_STATUS.BIST set; the last one runs with IRQ_EN.BIST clear and checks
 that irq stays low. The run forces the macros' DOUT pins from inside the
-macro cells, so it stays out of the main bench. It passes on the RTL (seventh run).
+macro cells, so it stays out of the main bench. It passes on the RTL
+(release run's sign-off; at ``--release`` an extra bench does not count
+towards coverage and mutants, and was left out there).
 
 Process monitor square
 ----------------------
@@ -362,9 +365,9 @@ start 0.5 um above that boundary, so that the Metal1 rail of the row below
 stays whole.
 
 The list below is from the sixth run's final database. The floorplan
-script gives the same square in the seventh run, whose layout check again
-found no cell and no signal net in it; its grid and fill were not measured
-again.
+script gives the same square in every later run; in the release run the
+layout check again found no cell and no signal net in it. Its grid and
+fill were not measured again.
 
 - There is no standard cell and no row. A placement blockage covers the
   square, and the rows end at its west edge.
@@ -412,10 +415,11 @@ manifest.txt                       generated list of the files with their size, 
                                    source run, stage log time and commit
 ================================== ==========================================================
 
-The hand-off folder of the seventh run was collected from its final
-database after sign-off by ``make -o eco handoff``. Its manifest names the
-checkout at 398d266, with runs/signoff.csv changed by sign-off's record of
-its figures. The pad check
+The hand-off folder of release 1.0 was collected from the release run's
+final database after its sign-off by ``make handoff``, with nothing
+rebuilt. Its manifest names the checkout at 5787aa4, with runs/signoff.csv
+changed by sign-off's record of its figures (the one file that it lists as
+not committed). The pad check
 found all 83 pads on the edges, and in the numbers, that the design plan
 and the interface specification give. Neither document gives the order
 along an edge, so that order is checked only against the flow's own pad
@@ -424,16 +428,17 @@ list, by ``make check-layout``.
 Known limits and open items
 ---------------------------
 
-The seventh run is not signed off. The items below stand in the pending
-list or the run record.
+Release 1.0 is signed off and its pending list is empty. These limits
+stand:
 
-- The layout check fails on one trunk net of the ADC tree from which the
-  global route dropped the trunk rule; its wires still meet the width rule.
-- The result port's hold margin at the fast corner is 38 ps (res_data[7]),
+- Setup at the slow corner is met by 16 ps, on the register file's read
+  from the SPI bus address; the chip has little setup margin at 8.68 ns
+  at 1.08 V and 125 C.
+- The result port's hold margin at the fast corner is 43 ps (res_valid),
   so res_clk must not reach the receiver later than the data.
 - The reference memories are clocked ahead of the loader's registers, so
-  their inputs have the least hold margin of the chip, 18 ps at the fast
-  corner (ref_din into u_ref_3).
+  their inputs have the least hold margin of the chip, 31 ps at the fast
+  corner (ref_din[203] into u_ref_3's A_DIN[11]).
 - Antenna rules were not checked on the bond pads and the output pads,
   whose LEF gives no gate area. IOVDD and IOVSS were not analysed.
 - Sign-off's gate-level runs of the final netlist are zero delay, and the

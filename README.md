@@ -1,4 +1,4 @@
-# Hopeite-OFDR, release candidate 2
+# Hopeite-OFDR, release 1.0
 
 Hopeite-OFDR is a switched-channel OFDR strain interrogator in IHP SG13G2.
 It steps an external optical switch through up to eight sensing fibers, takes
@@ -10,123 +10,86 @@ runs at 115.2 MHz with twelve SRAM macros behind an 83-pad ring, on a die of
 
 ![layout](runs/layout.png)
 
-This release candidate describes the seventh run (runs/seventh-route.rst):
-the flow from an empty build folder at commit a1ff41c, whose ECO stage
-stopped on its own final check with one net over a pin's limit; two more
-ECO passes at commit 398d266 (a change to the ECO script alone), run by
-hand, cleared it, and `make -o eco signoff` finished the run. The chip is
-**not signed off**, and the database is not release 1.0. Setup and hold are
-met in every mode at every corner, and slew, load, clock-pin slew and the
-rtl check are clean. The one miss of the design is the layout check's
-trunk rule: the global route dropped the rule from one of 462 trunk nets.
-The run's own sign-off also failed on four pending rows under which nothing
-failed any more and on one crossing entry that no longer matched; those
-are gone, and the same checks pass on the same database without them
-(listed below).
+Release 1.0 is the release run (runs/release-1.0.rst): one
+`make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout of
+commit 5787aa4 in an empty build folder, with no stage run by hand. Its
+verdict is **SIGNOFF PASS**, with every own check passing and `make em`
+passing, and `signoff run signoff/hopeite.toml --release` on the same
+database gave **SIGNOFF PASS** (30 checks, the lock of the specification's
+limits and the record of figures among them). The pending list is empty. Every figure
+below comes from that run, or from `make reports` and `make handoff` on
+its database, unless the row names another source.
 
-The release run that followed (runs/eighth-route.rst) started from a clean
-checkout of commit 6d8b22e, with the capture column that keeps the ADC
-tree's trunks on their rule (runs/adc-column.rst), in an empty build folder
-and with nothing run by hand. It stopped in its ECO stage: the third slow
-pass's setup repair ended in the router's GRT-0703 on a net into u_ref_2.
-The fix (commit 8d5342d) puts a sizing-only repair first. The same
-database, finished by hand as a trial, kept the trunk rule on every trunk
-at the layout check and met setup in every mode (+0.240 ns at slow), but
-missed hold in shift mode at the fast corner by 0.147 ns on scan_en; the
-ECO's scan_en margin is now 0.6 ns (commit 8fe4c04). Its DRC failed on
-Metal4 fill in the spectra street (66 spacing and 2 width markers): the
-fill script's pieces of room overlapped, so one pass laid two or three
-grids of tiles on one place, and tiles of one pass were never compared
-with each other. Both are mended (runs/fill-spacing.rst), and the GDS that
-the mended script makes from the trial's final database passes the kit's
-DRC with no marker. The ECO stage now ends on every mode at every sign-off
-corner and repairs a fast-corner hold miss before it ends.
-
-A rehearsal of the back half at commit 3bf612d (runs/rehearsal.rst) took
-the eighth run's build up to detailed routing and ran `make signoff` on it
-with nothing done by hand. Every check of sign-off and every own check
-passed, with DRC clean and setup +0.016 ns at slow, except the record of
-figures, which compares with the seventh run's and which only a run with
-`--record` renews. It is no sign-off. The release run, one `make signoff`
-with `--record` from a clean checkout, comes next. Until it passes, the
-figures below stay those of the seventh run.
+The runs that led to it are recorded in runs/README.rst. The last two
+before it: the eighth run, the first release attempt, stopped in its ECO
+stage (runs/eighth-route.rst); after the ECO was mended, made to end on
+every mode at every sign-off corner, and the fill was mended at the cause
+of its Metal4 spacing markers (runs/fill-spacing.rst), a rehearsal of the
+back half on the eighth run's routed database passed every check but the
+record of figures (runs/rehearsal.rst). The release run repeated every
+stage of the eighth run and of the rehearsal exactly: its routed and
+final databases are bit for bit those of the rehearsal.
 
 ## Targets and results
 
-Every figure below comes from the seventh run unless the row names
-another.
-
 | target | specification | measured | check |
 |---|---|---|---|
-| sustained rate | one fiber per 10,240 core cycles | 10,190 at LANES 4 and at LANES 10 | `signoff` bench, run test=workload; `make fiber-cycles` |
-| transform engine | at most 9,700 cycles a fiber | 8,394 cycles | tests/unit/run_fft.sh |
+| sustained rate | one fiber per 10,240 core cycles | 10,190 at LANES 4 (release run); 10,190 at LANES 10 (`make fiber-cycles`) | `signoff` bench, run test=workload; `make fiber-cycles` |
+| transform engine | at most 9,700 cycles a fiber | 8,394 cycles (unit bench, not part of the release run) | tests/unit/run_fft.sh |
 | correlator lanes | 4 to 10, nearest 30,000 cells | LANES = 4 | runs/first-placement.rst |
-| cells | about 58,000 synthesized at LANES 4 (design plan, Sizing) | 57,764 synthesized | `signoff` size |
-| die | at most 9,000,000 um2, width equal to height | 2,993.76 um square, 8.96 mm2 | `signoff` goals |
-| utilization | 52% | 52.2% (cells 1.147 mm2 without fill, macros 1.538 mm2, core 5.144 mm2) | `make check-layout` |
-| setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | met: +0.182 ns at slow in operation, BIST and capture (the reference read, u_ref_0 into the loader's ref_word_data), +0.534 ns in shift; typical +3.468 ns, fast +5.333 ns | `signoff` slack |
-| hold, every mode and corner | 0 ns | met: +0.160 ns slow, +0.059 ns typical, +0.018 ns fast in operation and BIST (ref_din into u_ref_3), +0.011 ns fast in shift and capture; the result port +0.038 ns fast (res_data[7]) | `signoff` slack |
-| slew, load, fanout | Liberty's limits | met at every corner | `signoff` electrical |
-| register clock-pin slew | 150 ps at typical | met | `signoff` clocks |
-| clock-domain crossings | every crossing listed with its scheme | met with the stale entry taken out (see Open items) | `signoff` crossings |
-| equivalence with the RTL | every register and macro input | met: the rtl check pairs every register | `signoff` rtl, equiv |
+| cells | about 58,000 synthesized at LANES 4 (design plan, Sizing) | 57,764 synthesized (54,060 logic cells, 7,836 registers); 73,258 placed | `signoff` size, placement |
+| die | at most 9,000,000 um2, width equal to height | 2,993.76 um square, 8,962,599 um2 | `signoff` goals |
+| utilization | 52% | 52.2% (cells 1.146 mm2 without fill, macros 1.538 mm2, core 5.144 mm2) | `make check-layout` |
+| setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | met: +0.016 ns at slow in operation, BIST and capture (the register file's read, u_spi/bus_addr[10] to u_regs/register_data[25]), +1.243 ns in shift; typical +3.535 ns (shift +4.220), fast +5.349 ns (shift +5.859); TNS 0 | `signoff` slack |
+| hold, every mode and corner | 0 ns | met: +0.122 ns slow, +0.076 ns typical, +0.031 ns fast in every mode (ref_din[203] into u_ref_3's A_DIN[11] at fast); the result port +0.043 ns fast (res_valid) | `signoff` slack; `make reports` |
+| slew, load, fanout | Liberty's limits | met at every corner (37 of 37 items) | `signoff` electrical |
+| register clock-pin slew | 150 ps at typical | met (29 of 29 items) | `signoff` clocks |
+| clock-domain crossings | every crossing listed with its scheme | met (21 of 21 items, 2,130 crossings) | `signoff` crossings |
+| equivalence with the RTL | every register and macro input | met: equiv proves all 7,848 register next states, clocks, resets and 3,436 macro inputs of the final netlist equal to the synthesized one; rtl proves 8,289 of 8,386 register next states equal to the RTL, and the other 97 compare points rest on 64 random runs of 20,000 cycles with no difference (sign-off's note: not a full proof) | `signoff` rtl, equiv |
 | routing, antennas | no violation, no open | clean | `signoff` routing, antenna |
-| DRC, LVS | clean | clean: DRC passed (3 of 3 items, density included; the 1,032 bond-pad markers inside the kit's I/O cells are not counted), LVS 29 of 29 | `signoff` drc, lvs |
+| DRC, LVS | clean | clean: DRC 3 of 3 items, no marker, density included (863 rules in the run's sign-off, the main deck's 591 at `--release`; the 1,032 bond-pad markers inside the kit's I/O cells are not counted); LVS 29 of 29 | `signoff` drc, lvs |
 | northeast keep-out | empty square, 1/8 of the core | no cell and no signal wire | `make check-layout` |
-| clock trunks | twice minimum width | every trunk piece at the rule beyond a 2.4 um taper at pins; **check fails**: the global route dropped the rule from 1 of 462 trunk nets (GRT-0273, ADC tree) | `make check-layout` |
-| memory clocks | each memory clocked no later than its capture registers | met at global route: the reference banks lead by 0.171 to 0.298 ns, the others by 0.359 to 0.574 ns | reports/5_1_grt_memory_clocks.txt |
+| clock trunks | twice minimum width | all 456 trunk nets keep the rule, none dropped by the global router; no trunk piece under the width beyond a 2.4 um taper at pins | `make check-layout` |
+| memory clocks | each memory clocked no later than its capture registers | met at global route: every memory leads by at least 0.368 ns (u_tbuf_2); the reference banks u_ref_0 to 3 by 0.399, 0.695, 0.850 and 0.696 ns | build/flow/reports/5_1_grt_memory_clocks.txt |
 | scan chains | four, balanced | 4 x 1,959 flops; a 256-bit flush through each passes on the final netlist | `make check-layout scan-flush` |
 | outputs after reset | never X or Z | none on the final netlist and the RTL | `make reset-x` |
-| pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout` |
+| pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout`, `make handoff` |
 | bench | every run passes | 17 of 17 on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | `signoff` bench, gatesim |
-| mutants | 85% and 70% caught | 93.3% of all mutants and 80.0% of control mutants by the design's own bench, in the bench, coverage and mutants run at commit dc7dd8f. The 4 control survivors change no read of their register (see Open items) | `signoff` mutants, `make mutant-proofs` |
-| coverage | 90% lines and branches | 98.1% lines, 96.5% branches | `signoff` coverage |
-| IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.72% (103.9 mW); capture 1.41% (273.2 mW); BIST 1.00% (147.3 mW); shift 0.31% (59.8 mW) (VDD; VSS at most 1.14%) | `signoff` ir, `make capture-power bist-power shift-power` |
-| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar in every mode (850,508 items); worst 0.480 of it in operation, 0.608 in BIST, 0.182 in shift, 0.831 in capture (Metal1, VSS) (`make reports`, each mode on its own); `make em` (operation and capture together) passes with the same worst | `make em` |
+| mutants | 85% and 70% caught | 93.3% of all mutants and 80.0% of control mutants by the design's own bench, the figures that bind at a release (100% and 80.0% with the bistfail bench); the 4 control survivors change no read of their register (see Open items) | `signoff` mutants, `make mutant-proofs` |
+| coverage | 90% lines and branches | 98.1% lines, 96.5% branches by the design's own bench (98.6% and 97.2% with the bistfail bench) | `signoff` coverage |
+| IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.72% (103.9 mW); capture 1.45% (283.4 mW); BIST 1.02% (147.8 mW); shift 0.32% (61.4 mW) (VDD; VSS at most 1.18%) | `signoff` ir, `make capture-power bist-power shift-power`; `make reports` |
+| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar (850,602 items); worst 0.546 of it in operation, 0.542 in BIST, 0.166 in shift, 0.764 in capture (all Metal1) (`make reports`, each mode on its own); `make em` (operation and capture together) passes with the same worst | `make em` |
 
-## Open items
+## Open items and weaknesses
 
-Each stands in `signoff/pending` or below, with its figure and cause
-(runs/seventh-route.rst).
+The pending list is empty. These items stand outside release 1.0, or are
+weaknesses that the release run shows:
 
-- **Layout check, trunk_rule**: the seventh run's global route dropped
-  the trunk rule from clknet_3_7__leaf_u_core/adc_clk_int of the ADC tree.
-  The cause was the ADC reset synchronizer, placed outside the capture
-  column and across the spectra row. Every adc_clk register and the ADC
-  tree now stay in the column, and at global route no trunk loses its rule
-  (runs/adc-column.rst). The row is gone from signoff/pending. The check
-  on the final layout is the release run's.
-- **Sign-off on the run's own configuration** failed on four pending rows
-  (setup, electrical, clocks, rtl) under which nothing failed, and on the
-  crossing entry for scan chain 0's old adc_clk end flop, which matched
-  nothing since the chain now ends on a core_clk flop. Rows and entry are
-  gone; `signoff run --only crossings,electrical,slack,clocks,rtl` on the
-  run's database passes with them removed (21, 37, 81, 29 and 7 items, runs/seventh-route.rst).
-- **ECO**: the stage stopped on its final check in the seventh run (BIST
-  address bit 6 at 0.62 ns on two reference macros' pins against 0.60 ns,
-  behind a strong buffer); the fix came after the stage and ran by hand, so
-  the run is not one `make signoff` end to end. In the eighth run it
-  stopped in its third slow pass on GRT-0703 (runs/eighth-route.rst), after
-  62 minutes. The ECO still routes every trunk again in each pass: holding
-  them as special nets crashed the router. That, and routing only the
-  changed nets, waits for the first metal-only ECO after release 1.0.
-  Since commit 3bf612d the stage ends on a final check of every mode at
-  the slow, typical and fast corners (flow/scripts/eco_final.py, one
-  session each with its own extraction): a hold miss at fast or typical
-  gets a fast hold pass and the slow passes check again, three rounds at
-  most, and any other negative slack fails the stage. On the eighth run's
-  trial database it found the shift-mode hold miss at fast (-0.147 ns)
-  that only sign-off had seen; in the rehearsal it passed in its first
-  round (75.2 minutes for the whole stage).
-- **Release run**: no `make signoff` from a clean checkout has yet run to
-  its verdict without a hand on it.
-- **Setup margin**: the rehearsal met setup at slow by 0.016 ns, on the
-  register file's read (u_spi/bus_addr[10] to u_regs/register_data[25];
-  the next endpoints at +0.027 and +0.071 ns). The stages repeat exactly
-  at 8 threads, so the release run is expected to give the same figure,
-  but a run that differs in any stage has almost no room. The ECO's passes
-  repair with a 0.2 ns setup margin, but the stage stops at the first pass
-  whose check finds setup met, here at +0.016 ns.
+- **Setup margin**: setup at slow is met by 0.016 ns, on the register
+  file's read (u_spi/bus_addr[10] to u_regs/register_data[25]; the next
+  endpoints at +0.027 and +0.071 ns). The ECO's passes repair with a
+  0.2 ns setup margin, but the stage stops at the first pass whose check
+  finds setup met, here at +0.016 ns. The stages repeat exactly at 8
+  threads, so the figure is reproducible, but a change to any stage has
+  almost no room.
+- **ECO routing**: each pass routes every trunk net again (463 or 464 of
+  them), besides the nets that it changed; holding the trunks as special
+  nets crashed the router. The stage took 59.0 minutes in the release
+  run. An ECO that holds the trunks and routes only the changed nets waits
+  for after release 1.0.
+- **Memory clock lead**: the tree clocks every memory 0.55 ns ahead of
+  its capture registers, one figure for all twelve. At global route that
+  puts u_ref_2 0.850 ns ahead (the reference banks at +0.399, +0.695,
+  +0.850 and +0.696 ns), and the lead comes off the setup time of the
+  macro's inputs; the eighth run's stop in its ECO (GRT-0703) was on a move
+  at u_ref_2's A_DIN. A lead set for each macro waits for after release
+  1.0. The lead is reported after the tree and after global route, not on
+  the final database.
+- **Bank-mux capture registers** stay where the placer puts them, not where
+  the four banks' outputs meet. They need no move while every memory clock
+  leads its capture registers and the read closes (+0.318 ns at slow for
+  the worst read from a memory, u_ref_0 into the loader's
+  ref_word_data[21], in the release run).
 - **Mutants**: four control mutants survive the bench, and no bench case
   can catch them, because each one changes its register only in cycles in
   which nothing reads it. Sign-off's own proof leaves them undecided, so
@@ -159,32 +122,14 @@ Each stands in `signoff/pending` or below, with its figure and cause
     taken one. have_prev is cleared when a sweep starts, so the first
     crossing of a sweep also follows a taken word.
 
-  The bench, coverage and mutants run at commit dc7dd8f (`signoff run
-  signoff/hopeite.toml --only lock,design,bench,coverage,mutants`) gives
-  93.3% of all mutants and 80.0% of control mutants by the design's own
-  bench (100% and 80.0% with the bistfail bench), with these four
-  survivors, 12 bench runs passing and 98.1% lines and 96.5% branches.
-- **Memory clock lead**: the tree clocks every memory 0.55 ns ahead of
-  its capture registers, one figure for all twelve. At global route of the
-  eighth run that put u_ref_2 0.850 ns ahead (the reference banks at
-  +0.399, +0.695, +0.850 and +0.696 ns), and the lead comes off the setup
-  time of the macro's inputs; the eighth run's GRT-0703 stop was on a move
-  at u_ref_2's A_DIN. A lead set for each macro waits for after release
-  1.0.
-- **Bank-mux capture registers** stay where the placer puts them, not where
-  the four banks' outputs meet. They need no move while every memory clock
-  leads its capture registers and the read closes (+0.182 ns in the seventh
-  run).
-- The own checks ran by hand after the ECO's passes, with `make -o eco`,
-  because the `make signoff` target's own-check step started the ECO stage
-  again (stopped after 14 minutes, with no file of the final database
-  touched).
+  In the release run's sign-off the design's own bench catches 93.3% of
+  all mutants and 80.0% of control mutants, the figures that bind at a
+  release (100% and 80.0% with the bistfail bench), with these four
+  survivors; its 17 bench runs pass, with 98.1% of lines and 96.5% of
+  branches by the own bench (98.6% and 97.2% with the bistfail bench).
 - Not checked: antenna rules on the bond pads' and output pads' inputs
   (no gate area in their LEF); IOVDD and IOVSS drop; timing of the
   gate-level runs (zero delay). There are no scan test patterns.
-
-The pending list is not empty, so `signoff run signoff/hopeite.toml
---release` was not run.
 
 ## Documents
 
@@ -224,7 +169,13 @@ only at one thread count.
 `make signoff` builds the chip to GDS (`make finish`) and its hand-off views
 (`make views`), runs `signoff run signoff/hopeite.toml` in every mode at
 every corner, and beside it the project's own checks below; it fails if any
-of them fails. After it:
+of them fails. A release run is
+`make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout in an
+empty build folder, followed on the same database by
+`signoff run signoff/hopeite.toml --release --out build/signoff/release`,
+which applies the release bars (the design's own bench alone for coverage
+and mutants, the kit's main rules without the extra ones, nothing
+pending). After it:
 
 - `make handoff` collects the hand-off folder (build/flow/handoff): the
   GDS that sign-off read, the LVS netlist, the netlists with and without
