@@ -582,13 +582,13 @@ cells and signal wires for the process monitor.
 Every macro pin edge faces a street of logic. Macros stand in R0 (pins down)
 or MX (pins up), never rotated, in facing pairs:
 
-================= ====================== =================================== ===================
-band              lower row (MX, pins up) street                             upper row (R0)
-================= ====================== =================================== ===================
-FFT, south edge   B0, B1, twiddles       butterfly, addresses, capture writes B2, B3
-spectra           S0, S1                 magnitude writes, spectra reads      tracker state
-references, north R0, R1                 correlator lanes, 4:1 bank mux       R2, R3
-================= ====================== =================================== ===================
+================== ======================= ==================================== ==============
+band               lower row (MX, pins up) street                               upper row (R0)
+================== ======================= ==================================== ==============
+FFT, south edge    B0, B1, twiddles        butterfly, addresses, capture writes B2, B3
+spectra            S0, S1                  magnitude writes, spectra reads      tracker state
+references, north  R0, R1                  correlator lanes, 4:1 bank mux       R2, R3
+================== ======================= ==================================== ==============
 
 B0 is u_tbuf_0 and B2 is u_tbuf_1 (pair 0); B1 is u_tbuf_2 and B3 is u_tbuf_3
 (pair 1), so each pair straddles the butterfly street. Rows of neighbouring

@@ -49,10 +49,10 @@ it clean in its first round:
 ========= ============================ ============================
 mode      setup slow / typical / fast  hold slow / typical / fast
 ========= ============================ ============================
-func      +0.016 / +3.535 / +5.349    +0.122 / +0.076 / +0.032
-bist      +0.016 / +3.535 / +5.349    +0.122 / +0.076 / +0.032
-shift     +1.245 / +4.221 / +5.859    +0.122 / +0.076 / +0.032
-capture   +0.016 / +3.535 / +5.349    +0.122 / +0.076 / +0.032
+func      +0.016 / +3.535 / +5.349     +0.122 / +0.076 / +0.032
+bist      +0.016 / +3.535 / +5.349     +0.122 / +0.076 / +0.032
+shift     +1.245 / +4.221 / +5.859     +0.122 / +0.076 / +0.032
+capture   +0.016 / +3.535 / +5.349     +0.122 / +0.076 / +0.032
 ========= ============================ ============================
 
 TNS was 0 everywhere. The same check on the eighth run's trial database
@@ -83,10 +83,10 @@ Slack from sign-off's report (ns; TNS 0 everywhere):
 ========= ============================ ============================
 mode      setup slow / typical / fast  hold slow / typical / fast
 ========= ============================ ============================
-func      +0.016 / +3.535 / +5.349    +0.122 / +0.076 / +0.031
-bist      +0.016 / +3.535 / +5.349    +0.122 / +0.076 / +0.031
-shift     +1.243 / +4.220 / +5.859    +0.122 / +0.076 / +0.031
-capture   +0.016 / +3.535 / +5.349    +0.122 / +0.076 / +0.031
+func      +0.016 / +3.535 / +5.349     +0.122 / +0.076 / +0.031
+bist      +0.016 / +3.535 / +5.349     +0.122 / +0.076 / +0.031
+shift     +1.243 / +4.220 / +5.859     +0.122 / +0.076 / +0.031
+capture   +0.016 / +3.535 / +5.349     +0.122 / +0.076 / +0.031
 ========= ============================ ============================
 
 These are the ECO's final check's figures to the millisecond but for
