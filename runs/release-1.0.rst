@@ -3,7 +3,10 @@ Release run: release 1.0, at commit 5787aa4
 
 The release run started from a clean clone of commit 5787aa4 in an empty
 build folder, as ``make signoff SIGNOFF_ARGS="-j 12 --record"``, within
-the first minute of a session and with nothing heavy beside it. No stage
+the first minute of a session and with nothing heavy beside it (an
+attempt at a release check of the sources alone, refused at once by
+sign-off since a release runs every check, and later a ``make reports``
+beside the last DRC piece, described below). No stage
 was run by hand and no ``-o`` was given. The run began at 06:58 UTC and
 sign-off's verdict came at 10:20 UTC; ``make em`` ended the run at 10:21
 UTC, 3 h 23 min after it began. The make exited with status 0.
@@ -181,7 +184,10 @@ the bar in operation, 0.542 in BIST, 0.166 in shift and 0.764 in capture,
 all on Metal1, none over; its 48 port budgets all hold and agree with
 sign-off's slack within 1 ps.
 
-``make handoff`` collected 18 files and the manifest, with nothing rebuilt;
+A first ``make reports``, started beside sign-off's last DRC piece, failed
+in its IR part because sign-off had not yet written its report; run again
+after the release check had started, it passed (exit 0) with the figures
+above. ``make handoff`` collected 18 files and the manifest, with nothing rebuilt;
 the pad check found 83 pads and no mismatch. The manifest names the
 checkout at 5787aa4 with one file not committed, runs/signoff.csv, which
 sign-off's record had just written.
