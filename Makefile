@@ -26,7 +26,7 @@ SETUP        = flow/scripts/setup.tcl
 # a constraint that matches nothing fails the stage
 UNMATCHED    = --fail-on '\[WARNING STA-[0-9]+\] .* not found'
 
-.PHONY: all synth floorplan place timing cts groute finish signoff early droute eco eco-final-check test-eco-final test-fill-spacing views check-floorplan check-layout test-check-layout \
+.PHONY: all synth floorplan place timing cts groute finish signoff signoff-1.0 early droute eco eco-final-check test-eco-final test-fill-spacing views check-floorplan check-layout test-check-layout \
         test-check-floorplan scan-chains scan-flush reset-x test-gate capture-power shift-power bist-power em test-em picture picture-routed tcl ci clean unit model fiber-cycles \
         mutant-proofs test-mutant-proofs
 
@@ -144,7 +144,10 @@ VIEW_CORNERS = slow typical fast
 VIEWS = $(addprefix $(FLOW_DIR)/views/hopeite_chip,.v _pg.v _lvs.v .lef) \
         $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/hopeite_chip_$(corner).spef $(FLOW_DIR)/views/hopeite_chip_$(corner).lib) \
         $(foreach mode,$(MODES),$(FLOW_DIR)/views/hopeite_chip_$(mode).sdc)
-views: finish
+# stages and checks on the final layout follow finish; the ECO's release
+# runs them on its own flow folder with FINAL_DEPS empty
+FINAL_DEPS ?= finish
+views: $(FINAL_DEPS)
 	@$(STAGE) views --log $(FLOW_DIR)/logs/views.log \
 	  --inputs $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl flow/scripts/extract.tcl $(SDC_FILES) $(TYPICAL_LIB_FILES) \
 	  --outputs $(VIEWS) --fail-on 'RCX-0107' 'RCX-0134' '\[WARNING STA-[0-9]+\] .* not found' -- \
@@ -157,7 +160,7 @@ views: finish
 # check runs, and the target fails if any of them failed.
 SIGNOFF_ARGS ?= -j $(NUM_CORES)
 OWN_CHECKS = check-layout test-check-layout scan-flush reset-x test-gate capture-power shift-power bist-power test-em
-signoff: finish views
+signoff-1.0: finish views
 	@status=0; \
 	signoff run signoff/hopeite.toml $(SIGNOFF_ARGS) > $(FLOW_DIR)/logs/signoff.log 2>&1 & main=$$!; \
 	$(MAKE) --no-print-directory -k -j 3 $(OWN_CHECKS) || status=1; \
@@ -173,11 +176,12 @@ check-floorplan: place
 	CHECK_STAGE=place CHECK_DB=$(FLOW_DIR)/3_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
 
 # floorplan, scan and routing rules on the final database
-check-layout: finish
-	CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_GRT_LOG=$(FLOW_DIR)/logs/5_1_grt.log $(OPENROAD) flow/scripts/check_floorplan.tcl
+GRT_LOG ?= $(FLOW_DIR)/logs/5_1_grt.log
+check-layout: $(FINAL_DEPS)
+	CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_GRT_LOG=$(GRT_LOG) $(OPENROAD) flow/scripts/check_floorplan.tcl
 
 # the check must reject planted faults in a copy of the final database
-test-check-layout: finish
+test-check-layout: $(FINAL_DEPS)
 	FLOW_DIR=$(FLOW_DIR) bash tests/check_layout_rejects.sh $(FLOW_DIR)/6_final.odb
 
 # the check must reject a layout with a rotated macro and a cell in the
@@ -187,38 +191,41 @@ test-check-floorplan: place
 
 # scan-chain description of the final netlist, which goes into the hand-off
 SCAN_CHAINS = $(FLOW_DIR)/reports/scan_chains.tsv
-scan-chains: finish
+SCAN_LINES ?= $(FLOW_DIR)/logs/3_place.log
+scan-chains: $(FINAL_DEPS)
 	mkdir -p $(FLOW_DIR)/reports
-	python3 tests/gate/scan_chains.py $(FLOW_DIR)/6_final.v --place-log $(FLOW_DIR)/logs/3_place.log --write $(SCAN_CHAINS)
+	python3 tests/gate/scan_chains.py $(FLOW_DIR)/6_final.v --place-log $(SCAN_LINES) --write $(SCAN_CHAINS)
 
 # scan shift through the four chains as the description gives them, and no
 # unknown output after rst_n, on the final netlist
 scan-flush: scan-chains
-	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/scan_flush.sh $(FLOW_DIR)/6_final.v $(SCAN_CHAINS) $(FLOW_DIR)/logs/3_place.log
+	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/scan_flush.sh $(FLOW_DIR)/6_final.v $(SCAN_CHAINS) $(SCAN_LINES)
 
-reset-x: finish
+reset-x: $(FINAL_DEPS)
 	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/reset_x.sh $(FLOW_DIR)/6_final.v
 	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/reset_x.sh --rtl
 
 # both checks must reject planted faults in copies of the final netlist
-test-gate: finish
+test-gate: $(FINAL_DEPS)
 	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/gate_rejects.sh $(FLOW_DIR)/6_final.v
 
 # power and IR drop in test: capture at 8.68 ns, shift at 40 ns, BIST
+CAPTURE_CONFIG ?= signoff/hopeite-capture.toml
 capture-power:
-	signoff run signoff/hopeite-capture.toml --only power,ir
+	signoff run $(CAPTURE_CONFIG) --only power,ir
 shift-power:
-	signoff run signoff/hopeite-capture.toml -D mode=shift -D period=40 --only power,ir
+	signoff run $(CAPTURE_CONFIG) -D mode=shift -D period=40 --only power,ir
 bist-power:
-	signoff run signoff/hopeite-capture.toml -D mode=bist -D window=bist --only power,ir
+	signoff run $(CAPTURE_CONFIG) -D mode=bist -D window=bist --only power,ir
 
 # supply-grid EM on the functional and capture current maps
 EM_FUNC    ?= build/signoff/hopeite
 EM_CAPTURE ?= build/signoff/hopeite-capture
+POWER_OUT  ?= build/power
 em:
-	mkdir -p build/power
-	SHAPES_DB=$(FLOW_DIR)/6_final.odb SHAPES_OUT=build/power/supply_shapes.tsv $(OPENROAD) tests/power/supply_shapes.tcl
-	python3 tests/power/em_check.py --shapes build/power/supply_shapes.tsv --case func=$(EM_FUNC) --case capture=$(EM_CAPTURE)
+	mkdir -p $(POWER_OUT)
+	SHAPES_DB=$(FLOW_DIR)/6_final.odb SHAPES_OUT=$(POWER_OUT)/supply_shapes.tsv $(OPENROAD) tests/power/supply_shapes.tcl
+	python3 tests/power/em_check.py --shapes $(POWER_OUT)/supply_shapes.tsv --case func=$(EM_FUNC) --case capture=$(EM_CAPTURE)
 
 # the EM check passes the small grid and rejects its doctored copy, in the
 # worst of two cases and with each of the four modes on its own
@@ -236,8 +243,9 @@ PICTURE ?= runs/place.png
 picture: place
 	klayout -b -r flow/scripts/picture.py -rd def=$(FLOW_DIR)/3_place.def -rd png=$(PICTURE)
 
-picture-routed: finish
-	klayout -b -r flow/scripts/picture.py -rd def=$(FLOW_DIR)/6_final.def -rd png=runs/layout.png -rd routed=1
+LAYOUT_PICTURE ?= runs/layout.png
+picture-routed: $(FINAL_DEPS)
+	klayout -b -r flow/scripts/picture.py -rd def=$(FLOW_DIR)/6_final.def -rd png=$(LAYOUT_PICTURE) -rd routed=1
 
 ci:
 	signoff run signoff/hopeite.toml --only lock,design,bench,coverage,mutants
@@ -277,6 +285,10 @@ model:
 fiber-cycles:
 	python3 model/cycles.py
 	bash tests/fiber_cycles.sh
+
+# Release 1.1: the frame check byte, made as an ECO on the release 1.0
+# database (flow/eco.mk)
+include flow/eco.mk
 
 include flow/handoff.mk
 include flow/reports.mk
