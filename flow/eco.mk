@@ -23,7 +23,7 @@ eco-synth: eco-src
 RELEASE_FLOW = build/flow
 ECO_STAGE    = python3 flow/scripts/stage.py --stamps $(ECO_FLOW)/stamps
 OPENROAD_PYTHON = openroad -python -exit -no_splash -threads $(NUM_CORES)
-.PHONY: eco-crc eco-finish eco-views eco-check test-eco-check
+.PHONY: eco-crc eco-finish eco-views eco-check test-eco-check eco-handoff eco-reports
 eco-crc: finish eco-synth
 	@$(ECO_STAGE) eco_crc --log $(ECO_FLOW)/logs/5_3_eco.log \
 	  --inputs $(RELEASE_FLOW)/6_final.odb $(ECO_FLOW)/1_synth.v eco/registers.txt flow/scripts/eco_crc.sh \
@@ -76,3 +76,9 @@ eco-check:
 
 test-eco-check:
 	python3 tests/eco_check_rejects.py
+
+# hand-off and reports of release 1.1, from its database and sign-off
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) SIGNOFF_REPORT=build/signoff/hopeite-eco/report.json
+eco-reports:
+	@$(MAKE) --no-print-directory reports $(ECO_CHECK_VARS) SIGNOFF_NAME=hopeite-eco

@@ -15,7 +15,7 @@ handoff: views check-pad-order scan-chains
 	  --views $(VIEWS) --pad-order $(PAD_ORDER) --pad-check $(PAD_CHECK) \
 	  --scan-chains $(SCAN_CHAINS) --signoff-report $(SIGNOFF_REPORT)
 
-pad-order: finish
+pad-order: $(FINAL_DEPS)
 	mkdir -p $(FLOW_DIR)/reports
 	PAD_DB=$(FLOW_DIR)/6_final.odb PAD_OUT=$(PAD_ORDER) $(OPENROAD) flow/scripts/pad_order.tcl
 

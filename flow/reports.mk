@@ -1,31 +1,32 @@
 # Timing, IR and EM reports of every mode, from the final database and sign-off's output
 
 SIGNOFF_DIR ?= build/signoff
+SIGNOFF_NAME ?= hopeite
 REPORTS_DIR ?= $(FLOW_DIR)/../reports
 REPORT_MODES   = func bist shift capture
 REPORT_CORNERS = slow typical fast
 
 # sign-off's output folder for each mode's power and IR run
-REPORT_RUN_func    = $(SIGNOFF_DIR)/hopeite
-REPORT_RUN_bist    = $(SIGNOFF_DIR)/hopeite-bist
-REPORT_RUN_shift   = $(SIGNOFF_DIR)/hopeite-shift
-REPORT_RUN_capture = $(SIGNOFF_DIR)/hopeite-capture
+REPORT_RUN_func    = $(SIGNOFF_DIR)/$(SIGNOFF_NAME)
+REPORT_RUN_bist    = $(SIGNOFF_DIR)/$(SIGNOFF_NAME)-bist
+REPORT_RUN_shift   = $(SIGNOFF_DIR)/$(SIGNOFF_NAME)-shift
+REPORT_RUN_capture = $(SIGNOFF_DIR)/$(SIGNOFF_NAME)-capture
 REPORT_CASES = $(foreach mode,$(REPORT_MODES),--case $(mode)=$(REPORT_RUN_$(mode)))
 
 # Typical corner, as sign-off names it
 export TYPICAL_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                            $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
                            $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
-REPORT_SPEF_slow    = $(SIGNOFF_DIR)/hopeite/parasitics/slow_1p08V_125C.spef
-REPORT_SPEF_typical = $(SIGNOFF_DIR)/hopeite/parasitics/typ_1p20V_25C.spef
-REPORT_SPEF_fast    = $(SIGNOFF_DIR)/hopeite/parasitics/fast_1p32V_m40C.spef
+REPORT_SPEF_slow    = $(SIGNOFF_DIR)/$(SIGNOFF_NAME)/parasitics/slow_1p08V_125C.spef
+REPORT_SPEF_typical = $(SIGNOFF_DIR)/$(SIGNOFF_NAME)/parasitics/typ_1p20V_25C.spef
+REPORT_SPEF_fast    = $(SIGNOFF_DIR)/$(SIGNOFF_NAME)/parasitics/fast_1p32V_m40C.spef
 
 # Port paths in our own timer sessions, one mode and corner each (make -j 3
 # runs three at once). They read sign-off's export of the final database,
 # whose names match its SPEF: the flow's database escapes the slashes in the
 # tree builder's names, and 1,127 clock nets then go without parasitics. A
 # missing database or SPEF is left to the session, which fails on it.
-REPORT_DB  = $(SIGNOFF_DIR)/hopeite/layout/final.odb
+REPORT_DB  = $(SIGNOFF_DIR)/$(SIGNOFF_NAME)/layout/final.odb
 REPORT_STA = $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/sta/$(mode)_$(corner).tsv))
 define REPORT_PORTS_RULE
 $(REPORTS_DIR)/sta/%_$(1).tsv: $(wildcard $(REPORT_DB) $(REPORT_SPEF_$(1))) flow/scripts/report_ports.tcl $(SDC_FILES)
@@ -38,7 +39,7 @@ $(REPORTS_DIR)/sta/%_$(1).tsv: $(wildcard $(REPORT_DB) $(REPORT_SPEF_$(1))) flow
 endef
 $(foreach corner,$(REPORT_CORNERS),$(eval $(call REPORT_PORTS_RULE,$(corner))))
 
-REPORT_TIMING = python3 flow/scripts/report_timing.py --signoff $(SIGNOFF_DIR)/hopeite --ports $(REPORTS_DIR)/sta --out $(REPORTS_DIR)
+REPORT_TIMING = python3 flow/scripts/report_timing.py --signoff $(SIGNOFF_DIR)/$(SIGNOFF_NAME) --ports $(REPORTS_DIR)/sta --out $(REPORTS_DIR)
 REPORT_IR     = python3 flow/scripts/report_ir.py $(REPORT_CASES) --out $(REPORTS_DIR)/ir.txt
 REPORT_EM     = { python3 tests/power/em_check.py --each --top 3 --shapes $(REPORTS_DIR)/supply_shapes.tsv $(REPORT_CASES) \
                     > $(REPORTS_DIR)/em.txt; em=$$?; sed -n '/^worst ratio of each layer/,$$p' $(REPORTS_DIR)/em.txt; [ $$em = 0 ]; }

@@ -2,6 +2,7 @@
 # Frame-check ECO on the routed release 1.0 database
 set -euo pipefail
 
+mkdir -p "$ECO_FLOW/reports"
 start=$SECONDS
 stamp() {
   echo "eco_crc: $1 at $(( (SECONDS - start) / 60 )) min $(( (SECONDS - start) % 60 )) s"
