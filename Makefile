@@ -254,6 +254,9 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
 	bash tests/eco_final_rejects.sh
 	python3 tests/fill_spacing_test.py
+	$(MAKE) --no-print-directory eco-function
+	sh tests/unit/run_crc.sh
+	python3 tests/eco_check_rejects.py
 
 # any script in the flow's environment: make tcl SCRIPT=file.tcl
 tcl:
@@ -289,6 +292,7 @@ fiber-cycles:
 # Release 1.1: the frame check byte, made as an ECO on the release 1.0
 # database (flow/eco.mk)
 include flow/eco.mk
+include flow/eco-function.mk
 
 include flow/handoff.mk
 include flow/reports.mk

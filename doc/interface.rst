@@ -95,18 +95,19 @@ sweep gives a frame with the REF flag set and all records zero.
 Result frame
 ------------
 
-Each processed sweep gives one frame of 132 bytes, sent one byte per res_clk
-cycle with res_valid high, and res_valid low for at least one cycle between
-frames. res_data is 0 while res_valid is low.
+Each processed sweep gives one frame of 133 bytes (release 1.1), sent one
+byte per res_clk cycle with res_valid high, and res_valid low for at least
+one cycle between frames. res_data is 0 while res_valid is low.
 
 ====== ========================================================
 byte   content
 ====== ========================================================
 0      0xA5
-1      bit 3 REF, bits 2:0 fiber
+1      bit 4 CHECK (always 1), bit 3 REF, bits 2:0 fiber
 2      frame sequence number, counting every frame mod 256
 3      drift D of this sweep in whole lags, signed
 4..131 32 records of 4 bytes, segment 0 first
+132    check byte (see Check byte below)
 ====== ========================================================
 
 ====== ==========================================================
@@ -128,6 +129,32 @@ shift.
 The frame sequence number and DROP_COUNT are cleared by rst_n and by the
 datapath reset. A sweep that the datapath reset drops therefore sets
 ERRORS.SWEEP_RESET and IRQ_STATUS.DROP but leaves DROP_COUNT at 0.
+
+Check byte
+~~~~~~~~~~
+
+Byte 132 is a CRC-8 of bytes 0 to 131 with the polynomial x^8 + x^2 + x + 1
+(0x07). The register starts at 0, each byte is taken most significant bit
+first, and neither the input nor the result is reflected or inverted. The
+check value of this CRC, over the ASCII string "123456789", is 0xF4. The CRC
+starts again at byte 0 of every frame. A frame cut short by rst_n or the
+datapath reset leaves nothing behind, so the next frame's check byte covers
+that frame alone. A receiver can also run the CRC over all 133 bytes, which
+gives 0 for a frame received without error.
+
+As an example, the reference frame of fiber 0 with sequence number 0 is
+0xA5, 0x18, 0x00, 0x00 and then 128 zero bytes. The CRC register reads 0x72
+after byte 0, 0x11 after byte 1 and 0x42 after byte 3, and the zero records
+take it to 0xC9, which is sent as byte 132.
+
+Release 1.0 frames
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 sends 132 bytes a frame. Bit 4 of byte 1 is 0 and there is no
+check byte, so res_valid falls after byte 131. Bytes 0 to 131 are otherwise
+the same in both releases. The ID register reads 0x484F0001 in both, so a
+receiver tells them apart by bit 4 of byte 1, which it has before the first
+record, or by the frame length.
 
 Interrupt
 ---------

@@ -21,7 +21,9 @@ $OPENROAD_PYTHON flow/scripts/eco_route.py --def "$ECO_FLOW/5_3_patch.def" --net
   --lef $TECH_LEF $SC_LEF $ADDITIONAL_LEFS
 stamp "routing done"
 
-ECO_DEF=$ECO_FLOW/5_3_eco.def ECO_DB=$ECO_FLOW/5_3_eco.odb $OPENROAD flow/scripts/eco_readback.tcl
+# the same wiring into the patched database, which keeps the hierarchy
+$OPENROAD_PYTHON flow/scripts/eco_splice.py --db "$ECO_FLOW/5_3_patch.odb" --def "$ECO_FLOW/route/scratch.def" \
+  --nets "$ECO_FLOW/eco_nets.txt" --out "$ECO_FLOW/5_3_eco.odb"
 stamp "database written"
 
 # Every mode at every sign-off corner on the new extraction

@@ -47,7 +47,7 @@ CASES = [
 ]
 
 
-def build(case, out, broken):
+def build(case, source, out, broken):
     shadow = (HERE / f"{case['name']}.sv").read_text()
     if broken:
         old, new = case["bad"]
@@ -58,7 +58,7 @@ def build(case, out, broken):
         shadow = shadow.split("    // invariants for the induction")[0]
 
     # the module under proof, renamed, with the shadow before its endmodule
-    main = ROOT / case["rtl"][-1]
+    main = source / case["rtl"][-1]
     text = main.read_text()
     top = f"{case['module']}_shadow"
     text, count = re.subn(rf"\bmodule\s+{case['module']}\b", f"module {top}", text, count=1)
@@ -69,7 +69,7 @@ def build(case, out, broken):
     out.mkdir(parents=True, exist_ok=True)
     (out / "shadow.sv").write_text(text)
 
-    files = [str(ROOT / path) for path in case["rtl"][:-1]] + [str(out / "shadow.sv")]
+    files = [str(source / path) for path in case["rtl"][:-1]] + [str(out / "shadow.sv")]
     names = [pathlib.Path(path).name for path in files]
     # a broken shadow must give a counterexample, which may lie deeper
     if broken:
@@ -94,13 +94,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reject", action="store_true", help="break each shadow; every proof must fail")
     parser.add_argument("--out", default="build/mutants")
+    parser.add_argument("--source", default=".",
+                        help="folder that holds rtl/, such as build/eco/src for the release 1.1 copy")
     args = parser.parse_args()
+    source = ROOT / args.source
 
     expected = "FAIL" if args.reject else "PASS"
     failures = 0
     for case in CASES:
         out = ROOT / args.out / ("reject" if args.reject else "prove") / case["name"]
-        sby = build(case, out, args.reject)
+        sby = build(case, source, out, args.reject)
         run = subprocess.run(["sby", "-f", "-d", str(out / "run"), str(sby)],
                              capture_output=True, text=True, timeout=900)
         (out / "sby.log").write_text(run.stdout + run.stderr)
