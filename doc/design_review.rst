@@ -75,6 +75,38 @@ R2-4  a rising-edge scan flop directly ahead of a     serious   no falling-edge 
       the first shift edge                                      of its chain
 ===== ============================================== ======== ======================================================== ==========================================
 
+Release 1.1 review
+------------------
+
+The release 1.1 plan (a frame check byte, made as an ECO on the release 1.0
+database) was read against the requirements and the released specification
+in one round.
+
+===== ============================================== ======== ======================================================== ==========================================
+id    failing case                                   severity fix                                                      covered by
+===== ============================================== ======== ======================================================== ==========================================
+DR-15 eight check flops put into the nearest chain   serious  the flops go into chain 2, the one that passes the       scan_chains rule of make check-layout;
+      make the chains differ by 7 to 9 flops, and             result port, and single flops move where two chains meet make scan-chains and make scan-flush on
+      the chain description still compares with the           (2 to 3, 2 to 1, 1 to 0); the ECO writes its own chain   the ECO database, from the ECO's chain
+      placement log's lengths                                 lines                                                    lines
+DR-16 the old comparator gates go dead, and a filler serious  the ECO writes every cell it removes, takes fillers out  sign-off's frozen check on the ECO
+      removal over the whole die fails the frozen             only under its new cells, and the frozen table's except  database; make eco-check compares the
+      placement on the first removed cell                     lists exactly those cells                                removed cells with the two layouts
+DR-17 the router cannot hold the trunks in the       serious  route the changed nets in a scratch session from the DEF runs, ECO trial; make eco-check (only nets
+      database, so routing only the changed nets              with every other net special and Metal4 on top, then     whose pins changed are rerouted, time);
+      fails, and two release-style passes miss 30             write their wiring into the patched database             frozen layers and clock tree; trunk_rule
+      minutes                                                                                                          of make check-layout
+DR-18 a new ID value changes register_data[0] and    serious  the ID keeps 0x484F0001; bit 4 of frame byte 1 marks a   bench frame checks; the ECO's final check
+      [1] on the register read, which holds the               frame with the check byte                                and sign-off's slack in every mode and
+      worst setup path (+0.016 ns at slow)                                                                             corner
+DR-19 eight new sinks on one leaf buffer break the   serious  each new flop joins the nearest leaf net with fewer than sign-off's electrical and clocks checks;
+      kit's fanout limit of 8                                 eight sinks; a leaf buffer is added only where none has  trunk_rule of make check-layout
+                                                              room (none was needed)
+DR-20 hold delay put ahead of feed_data leaves the   minor    no such delay; the nets from res_data to the pads stay   make eco-check (result data nets
+      output hold unchanged, because the port's hold          untouched                                                untouched); port budgets in make reports
+      is timed from res_data on res_clk                                                                                at both corners
+===== ============================================== ======== ======================================================== ==========================================
+
 Status of the covering tests
 ----------------------------
 

@@ -27,7 +27,7 @@ OPENROAD_PYTHON = openroad -python -exit -no_splash -threads $(NUM_CORES)
 eco-crc: finish eco-synth
 	@$(ECO_STAGE) eco_crc --log $(ECO_FLOW)/logs/5_3_eco.log \
 	  --inputs $(RELEASE_FLOW)/6_final.odb $(ECO_FLOW)/1_synth.v eco/registers.txt flow/scripts/eco_crc.sh \
-	    flow/scripts/eco_patch.py flow/scripts/eco_route.py flow/scripts/eco_splice.py flow/scripts/eco_final.py \
+	    flow/scripts/eco_patch.py flow/scripts/eco_route.py flow/scripts/eco_splice.py flow/scripts/eco_drc.py flow/scripts/eco_antenna.tcl flow/scripts/eco_final.py \
 	    flow/scripts/timing.tcl flow/scripts/extract.tcl $(SDC_FILES) \
 	  --outputs $(ECO_FLOW)/5_3_eco.odb $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_removed_cells.txt \
 	    $(ECO_FLOW)/eco_scan_chains.txt $(UNMATCHED) -- \

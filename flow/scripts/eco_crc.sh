@@ -26,6 +26,13 @@ $OPENROAD_PYTHON flow/scripts/eco_splice.py --db "$ECO_FLOW/5_3_patch.odb" --def
   --nets "$ECO_FLOW/eco_nets.txt" --out "$ECO_FLOW/5_3_eco.odb"
 stamp "database written"
 
+# The scratch router sees held wiring as special wires and misjudges
+# their ends, so the spliced database is checked as it is
+$OPENROAD_PYTHON flow/scripts/eco_drc.py --db "$ECO_FLOW/5_3_eco.odb" --nets "$ECO_FLOW/eco_nets.txt" \
+  --report "$ECO_FLOW/reports/5_3_eco_drc.rpt"
+ECO_FLOW=$ECO_FLOW $OPENROAD flow/scripts/eco_antenna.tcl
+stamp "routing checks done"
+
 # Every mode at every sign-off corner on the new extraction
 FLOW_DIR=$ECO_FLOW python3 flow/scripts/eco_final.py --db 5_3_eco --jobs 4
 stamp "final check done"

@@ -26,7 +26,10 @@ def names(path):
         sys.exit(f"eco_frozen: cannot read {path}: {error.strerror}")
 
 
-removed = names(f"{args.flow}/eco_removed_cells.txt")
+# Sign-off counts no filler as a placed cell, so removed fillers need no entry
+with open(f"{args.flow}/eco_removed_cells.txt") as handle:
+    removed = [line.split()[0] for line in handle
+               if line.strip() and not line.split()[1].startswith("sg13g2_fill_")]
 sinks = names(f"{args.flow}/eco_new_sinks.txt")
 leaves = names(f"{args.flow}/eco_leaf_buffers.txt")
 nets = names(f"{args.flow}/eco_nets.txt")
@@ -44,7 +47,7 @@ block = f"""{MARK}
 start = "build/flow/6_final.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal5", "TopMetal1", "TopMetal2"]
-reason = "the ECO removes the gates that its new logic leaves without loads and the fillers under its new cells, and puts its {len(sinks)} new check flops on leaf clock nets that have room"
+reason = "the ECO removes the {len(removed)} gates that its new logic leaves without loads, and puts its {len(sinks)} new check flops on leaf clock nets that have room"
 except = [
 {quoted(removed + sinks + leaves)}]
 

@@ -268,6 +268,32 @@ for target in old_registers:
         changed_nets.add(old.getName())
 
 
+# Metal5 and the layers above are frozen, so a net that reaches them keeps
+# its wiring: a dead gate that drives one stays, and a source that runs on
+# them is tapped through another net of its buffer tree where there is one.
+upper_layers = {"Metal5", "TopMetal1", "TopMetal2"}
+
+
+def uses_upper(net):
+    wire = net.getWire()
+    if wire is None:
+        return False
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                if via is not None and via.getTopLayer().getName() in upper_layers:
+                    return True
+            elif shape.getTechLayer().getName() in upper_layers:
+                return True
+    return False
+
+
 # Dead logic: combinational cells whose outputs drive nothing
 def removable(inst):
     master = inst.getMaster()
@@ -281,6 +307,11 @@ def removable(inst):
     return True
 
 
+# A net that only lost pins of removed cells keeps its wiring: the stub that
+# is left ends on a site that only fillers take.
+lost_pins = set()
+kept_dead = []
+gone_inputs = []
 pending = list(old_d_nets)
 while pending:
     net = pending.pop()
@@ -294,14 +325,23 @@ while pending:
                if iterm.isOutputSignal() and iterm.getNet() is not None]
     if any(sinks(other) or other.getBTerms() for other in outputs):
         continue
+    if any(uses_upper(other) for other in outputs):
+        if net in old_d_nets:
+            fail(f"the old D net {net.getName()} runs on Metal5 or above and must go")
+        kept_dead.append(inst.getName())
+        continue
     for iterm in inst.getITerms():
         other = iterm.getNet()
         if other is None or other.isSpecial():
             continue
         if iterm.isInputSignal():
             pending.append(other)
-            changed_nets.add(other.getName())
+            lost_pins.add(other.getName())
     removed.append((inst.getName(), inst.getMaster().getName()))
+    footprint = inst.getBBox()
+    gone_inputs.append((odb.Rect(footprint.xMin(), footprint.yMin(), footprint.xMax(), footprint.yMax()), None,
+                        {iterm.getMTerm().getName(): (iterm.getNet().getName(), iterm.getBBox())
+                         for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None}))
     odb.dbInst.destroy(inst)
     for other in outputs:
         if other.getName() in changed_nets and not other.getITerms():
@@ -313,8 +353,10 @@ while pending:
                 removed.append((diode.getName(), diode.getMaster().getName()))
                 odb.dbInst.destroy(diode)
         changed_nets.discard(other.getName())
+        lost_pins.discard(other.getName())
         odb.dbNet.destroy(other)
-print(f"eco_patch: {len(removed)} cells removed, {len(created)} created")
+print(f"eco_patch: {len(removed)} cells removed, {len(created)} created, "
+      f"{len(kept_dead)} dead gates kept for their Metal5 wiring {kept_dead}")
 
 # Placement targets: each new cell at the mean of its pins' neighbours
 anchor = {}
@@ -517,9 +559,106 @@ print(f"eco_patch: placed {len(taken)} cells, distance to target median {distanc
 # Source loads: each goes on the nearest net of its source's buffer tree
 # that has room under the fanout limit. A source without room for all its
 # new loads drives them through new buffers of its own, eight loads each.
+# A source whose every net runs on Metal5 or above is not routed again. An
+# inverter goes where a removed gate read it, with its input pin over the
+# via that landed on that gate's pin, so the source's wiring stays as it
+# is; a second inverter near the new loads gives the source's polarity.
+def via_landings(net, box):
+    found = []
+    wire = net.getWire()
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            via = shape.getTechVia() if shape.isVia() else None
+            if via is None or via.getBottomLayer().getName() != "Metal1":
+                continue
+            x, y = piece.point.getX(), piece.point.getY()
+            if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
+                for via_box in via.getBoxes():
+                    if via_box.getTechLayer().getName() == "Metal1":
+                        found.append((x + via_box.xMin(), y + via_box.yMin(), x + via_box.xMax(), y + via_box.yMax()))
+    return found
+
+
+def anchor_inverter(source, index):
+    master = db.findMaster("sg13g2_inv_1")
+    pin_box = [box for mpin in master.findMTerm("A").getMPins() for box in mpin.getGeometry()][0]
+    for footprint, _, pins in gone_inputs:
+        for pin_name, (net_name, pin_bbox) in pins.items():
+            if net_name != source.getName():
+                continue
+            for landing in via_landings(source, pin_bbox):
+                for row in rows:
+                    row_box = row.getBBox()
+                    if row_box.yMin() != footprint.yMin():
+                        continue
+                    offset = row_box.xMin()
+                    for x in range(footprint.xMin(), footprint.xMax() - master.getWidth() + 1, site_width):
+                        for flipped in (False, True):
+                            ax0 = x + (master.getWidth() - pin_box.xMax() if flipped else pin_box.xMin())
+                            ax1 = x + (master.getWidth() - pin_box.xMin() if flipped else pin_box.xMax())
+                            if str(row.getOrient()) == "MX":
+                                ay0 = footprint.yMin() + master.getHeight() - pin_box.yMax()
+                                ay1 = footprint.yMin() + master.getHeight() - pin_box.yMin()
+                            else:
+                                ay0, ay1 = footprint.yMin() + pin_box.yMin(), footprint.yMin() + pin_box.yMax()
+                            if not (ax0 <= landing[0] and landing[2] <= ax1 and ay0 <= landing[1] and landing[3] <= ay1):
+                                continue
+                            inverter = odb.dbInst.create(block, master, f"{PREFIX}anchor_{index}")
+                            orient = str(row.getOrient())
+                            if flipped:
+                                orient = {"R0": "MY", "MX": "R180"}[orient]
+                            inverter.setOrient(orient)
+                            inverter.setLocation(x, footprint.yMin())
+                            inverter.setPlacementStatus("PLACED")
+                            state = row_state[row_key(row)]
+                            first = (x - offset) // site_width - row_first[row_key(row)]
+                            for site in range(first, first + master.getWidth() // site_width):
+                                if 0 <= site < len(state):
+                                    state[site] = 2
+                            return inverter, pins
+    return None, None
+
+
+anchors = 0
 buffers = 0
 for net in sorted(source_loads):
     choices = equivalents(source_net[net])
+    if all(uses_upper(choice) for choice in choices):
+        anchors += 1
+        inverter, pins = anchor_inverter(source_net[net], anchors)
+        if inverter is None:
+            fail(f"{source_net[net].getName()} runs on Metal5 and no removed gate's landing takes an inverter")
+        added.append(inverter.getName())
+        inverter.findITerm("A").connect(source_net[net])
+        inverted = odb.dbNet.create(block, f"{PREFIX}anchor_net_{anchors}")
+        inverter.findITerm("Y").connect(inverted)
+        again = odb.dbInst.create(block, db.findMaster("sg13g2_inv_1"), f"{PREFIX}anchor_again_{anchors}")
+        added.append(again.getName())
+        points = [center(iterm.getInst()) for iterm in source_loads[net]]
+        place_on_fillers(again, sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        remove_fillers_under(again)
+        again.findITerm("A").connect(inverted)
+        restored = odb.dbNet.create(block, f"{PREFIX}anchor_again_net_{anchors}")
+        again.findITerm("Y").connect(restored)
+        for iterm in source_loads[net]:
+            iterm.connect(restored)
+        new_net[f"anchor_{anchors}"] = restored
+        changed_nets.update((inverted.getName(), restored.getName()))
+        # the removed gate's other inputs leave stubs that may reach the inverter
+        for pin_name, (net_name, _) in pins.items():
+            other = block.findNet(net_name)
+            if other is not None and other != source_net[net] and other.getName() not in changed_nets:
+                if uses_upper(other):
+                    fail(f"{net_name} runs on Metal5 and ends under the inverter for {source_net[net].getName()}")
+                changed_nets.add(other.getName())
+        print(f"eco_patch: {source_net[net].getName()} keeps its wiring; {inverter.getName()} sits on its "
+              f"landing at {inverter.getLocation()}")
+        continue
     room = {choice.getName(): FANOUT - len(sinks(choice)) for choice in choices}
     loads = sorted(source_loads[net], key=lambda item: item.getInst().getName())
     if len(loads) > sum(max(0, value) for value in room.values()):
@@ -566,7 +705,10 @@ for net in sorted(source_loads):
             dx, dy = center(driver_pin.getInst()) if driver_pin else (x, y)
             return abs(dx - x) + abs(dy - y)
 
-        choice = min((choice for choice in choices if room[choice.getName()] > 0), key=distance)
+        choice = min((choice for choice in choices if room[choice.getName()] > 0),
+                     key=lambda item: (uses_upper(item), distance(item)))
+        if uses_upper(choice):
+            print(f"eco_patch: {choice.getName()} runs on Metal5 and is routed again for {iterm.getInst().getName()}")
         iterm.connect(choice)
         room[choice.getName()] -= 1
         changed_nets.add(choice.getName())
@@ -799,6 +941,36 @@ print(f"eco_patch: chains after {lengths}")
 if max(lengths) - min(lengths) > 1 or sum(lengths) != sum(counts):
     fail(f"chains unbalanced or broken: {lengths}")
 
+# New nets over the fanout limit
+# The patched synthesis leaves a few nets with ten loads, which the release
+# flow's repair would split after placement, and a stitched check flop
+# gains a scan load. A new buffer takes the loads farthest from the driver.
+for name in sorted(new_net):
+    net = new_net[name]
+    while len(sinks(net)) > FANOUT:
+        dx, dy = center(net.getFirstOutput().getInst())
+        loads = sorted(sinks(net), key=lambda item: -(abs(center(item.getInst())[0] - dx)
+                                                      + abs(center(item.getInst())[1] - dy)))
+        group = loads[:min(FANOUT, len(sinks(net)) - FANOUT + 1)]
+        buffers += 1
+        buffer = odb.dbInst.create(block, db.findMaster("sg13g2_buf_2"), f"{PREFIX}fanout_{buffers}")
+        added.append(buffer.getName())
+        points = [center(iterm.getInst()) for iterm in group]
+        place_on_fillers(buffer, sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        remove_fillers_under(buffer)
+        fanout_net = odb.dbNet.create(block, f"{PREFIX}fanout_net_{buffers}")
+        buffer.findITerm("X").connect(fanout_net)
+        for iterm in group:
+            iterm.disconnect()
+            iterm.connect(fanout_net)
+        buffer.findITerm("A").connect(net)
+        changed_nets.add(fanout_net.getName())
+        print(f"eco_patch: {buffer.getName()} takes {len(group)} of the loads of {net.getName()}")
+over = [net.getName() for net in block.getNets() if net.getName() in changed_nets and len(sinks(net)) > FANOUT
+        and net.getSigType() == "SIGNAL"]
+if over:
+    fail(f"nets over the fanout limit: {over[:5]}")
+
 # Power pins, fillers in the gaps, and a placement check
 tcl("global_connect")
 tcl("filler_placement -prefix ECO_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}")
@@ -816,6 +988,8 @@ for name, inst in created.items():
 
 # Outputs
 changed_nets = sorted(name for name in changed_nets if block.findNet(name) is not None)
+upper = [name for name in changed_nets if uses_upper(block.findNet(name))]
+print(f"eco_patch: {len(upper)} nets to route ran on Metal5 or above: {upper}")
 with open(f"{out_dir}/eco_nets.txt", "w") as handle:
     handle.write("".join(f"{name}\n" for name in changed_nets))
 with open(f"{out_dir}/eco_removed_cells.txt", "w") as handle:
@@ -827,6 +1001,8 @@ with open(f"{out_dir}/eco_new_sinks.txt", "w") as handle:
 # every new flop found a leaf with room, so no leaf buffer is added
 with open(f"{out_dir}/eco_leaf_buffers.txt", "w") as handle:
     pass
+with open(f"{out_dir}/eco_kept_nets.txt", "w") as handle:
+    handle.write("".join(f"{name}\n" for name in sorted(lost_pins - set(changed_nets))))
 with open(f"{out_dir}/eco_scan_chains.txt", "w") as handle:
     for index, chain in enumerate(chains):
         handle.write(f"Scan chain {index}: {len(chain)} flops, ends at {chain[-1].getName()}\n")

@@ -53,6 +53,29 @@ missing = [name for name in names if block.findNet(name) is None]
 if missing:
     sys.exit(f"eco_route: {len(missing)} listed nets are not in the DEF: {missing[:5]}")
 
+# The wire iterator leaves out the patches (RECT) that the router drew for
+# minimum area and end-of-line rules, so they are read from the DEF. Without
+# them, sign-off's router check found 24 markers against held patches that
+# the scratch session's router had not seen.
+patches = {}
+with open(args.def_in) as handle:
+    in_nets = False
+    name = None
+    for line in handle:
+        if not in_nets:
+            in_nets = bool(re.match(r"NETS \d+ ;", line))
+            continue
+        if line.startswith("END NETS"):
+            break
+        words = line.split()
+        if words and words[0] == "-":
+            name = words[1]
+        for layer, x, y, x0, y0, x1, y1 in re.findall(
+                r"(\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", line):
+            x, y = int(x), int(y)
+            patches.setdefault(name, []).append((layer, x + int(x0), y + int(y0), x + int(x1), y + int(y1)))
+tech_db = block.getDataBase().getTech()
+
 # Held nets: special, with their wiring as special wires
 held = 0
 shapes = 0
@@ -91,6 +114,12 @@ for net in block.getNets():
                 odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), "NONE")
             shapes += 1
+    for layer_name, x0, y0, x1, y1 in patches.get(name, ()):
+        layer = tech_db.findLayer(layer_name)
+        if layer is None:
+            sys.exit(f"eco_route: unknown layer {layer_name} in a patch of {name}")
+        odb.dbSBox.create(swire, layer, x0, y0, x1, y1, "NONE")
+        shapes += 1
     odb.dbWire.destroy(wire)
 step(f"{held} nets held as special, {shapes} shapes; {len(names)} nets to route")
 
