@@ -47,8 +47,8 @@ wire's end and went on (see the clip check below).
 Placing the new cells
 ---------------------
 
-The ECO copies 244 cone cells and 8 check flops in, removes 162 dead gates
-and routes 389 nets. The new cells go on filler sites near their pins, and
+The ECO copies 244 cone cells and 8 check flops in, removes 158 dead gates
+and routes 374 nets (second rehearsal). The new cells go on filler sites near their pins, and
 that choice decided whether the nets could be routed with the rest held,
 because the release routing runs Metal2 freely over fillers and a held wire
 cannot step aside for a pin via:
@@ -65,9 +65,8 @@ no Metal2 over the cell                      15.5 um   823, 315, 316, 26, 9, 7, 
                                                        then 7 to pass 20
 ============================================ ========= ============================ ===========
 
-The remaining seven markers are Metal2 spacing, each between a rerouted net
-and a held one at an existing cell's pin, like the two of the trial. The
-router is given 20 passes, which take 5 min.
+The remaining seven markers were Metal2 spacing, each between a rerouted
+net and a held one at an existing cell's pin, like the two of the trial.
 
 A clip check of the seven places
 --------------------------------
@@ -79,6 +78,44 @@ any of the seven places; every Metal2 marker that it gave lies on a clip's
 edge, where the clip cuts shapes, as in the untouched square. This is a
 probe, not a sign-off; sign-off's DRC of the whole GDS decides.
 
+The first rehearsal
+-------------------
+
+The first rehearsal of release 1.1 (ECO, finish, views and sign-off on the
+release database) showed three faults that the scratch router could not
+see:
+
+- Sign-off's router check found 21 Metal2 spacing markers and 3 Metal3
+  shorts, each between a rerouted net and a held one, and LVS found the
+  same 3 shorts, for example::
+
+      u_core/u_result/records[1][23] [u_core/u_result/_8058_/B (1999.20, 1816.29)]
+        with u_core/u_result/eco_01195 [u_core/u_result/eco_05143/X (2011.68, 1804.95)]
+
+  The held nets had lost their patches: the wire iterator that turned their
+  wiring into special wires leaves out the router's RECT patches (106,863
+  in the release DEF), and a new route ran over one of them. The patches
+  now come from the DEF.
+- Frozen Metal5 failed on six nets. Rerouting drift[4] and drift[6], which
+  run on Metal5 to the old byte mux, removed their Via4 vias, as did
+  rerouting four nets that had only lost pins of removed gates and
+  removing one dead gate's net. Nets that only lose pins of removed gates
+  now keep their wiring (24 of them; the stub ends on a site that only
+  fillers take), a dead gate whose net reaches Metal5 stays (1), and each
+  drift bit is read by an inverter placed on the site of the gate it fed,
+  with its input pin over that gate's Via1 landing, and a second inverter
+  near the new loads.
+- Electrical failed on three copied nets with ten loads, as the patched
+  synthesis wrote them. Those nets now get a buffer each (3).
+
+The router's check of the spliced database (flow/scripts/eco_drc.py, the
+router's own design-rule checker over the box of the routed nets, counting
+markers between a routed net and another) found the same 24 markers on the
+first rehearsal's database as sign-off did, and none on the new one. The
+scratch router still reports five spacing markers of its own at the end of
+its passes, which the check on the real wiring does not find. Antennas are
+checked too (none).
+
 Reading the result back
 -----------------------
 
@@ -88,21 +125,20 @@ the ECO never touched. The release database read back from its own DEF gave
 the same figures: a database made from DEF has lost the netlist's hierarchy,
 and the timer matched none of the extracted names of 1,000 pins. So the
 ECO's database is now the patched database with the routed nets' wiring
-written into it from the scratch DEF (flow/scripts/eco_splice.py: 389 nets,
-4,104 wires, 3,744 vias, 694 patches). Its final check matches the release
-to the picosecond at slow, since no path of the change comes near the worst
-ones:
+written into it from the scratch DEF (flow/scripts/eco_splice.py: in the second rehearsal
+374 nets, 4,116 wires, 3,668 vias, 632 patches). In the second rehearsal its final check matches the
+release at slow, since no path of the change comes near the worst ones:
 
 ======== ======================== ========================
 mode     setup slow / typ / fast  hold slow / typ / fast
 ======== ======================== ========================
-func     +0.016 / +3.536 / +5.353 +0.122 / +0.076 / +0.032
-bist     +0.016 / +3.536 / +5.353 +0.122 / +0.076 / +0.032
-shift    +1.244 / +4.221 / +5.854 +0.122 / +0.076 / +0.032
-capture  +0.016 / +3.536 / +5.353 +0.122 / +0.076 / +0.032
+func     +0.016 / +3.514 / +5.351 +0.122 / +0.076 / +0.032
+bist     +0.016 / +3.514 / +5.351 +0.122 / +0.076 / +0.032
+shift    +1.243 / +4.220 / +5.857 +0.122 / +0.076 / +0.032
+capture  +0.016 / +3.514 / +5.351 +0.122 / +0.076 / +0.032
 ======== ======================== ========================
 
 The whole ECO stage, from the release database to this check, took
-7.8 min at 8 threads in the rehearsal (runs, rehearsal of release 1.1):
-0.6 min for the logic, placement and scan, 5.2 for routing, 0.1 for the
-splice and 2.0 for the final check.
+9.9 min at 8 threads in the second rehearsal: 0.5 min for the logic,
+placement and scan, 4.6 for routing, 0.1 for the splice, 2.5 for the
+router's check and the antenna check and 2.1 for the final check.

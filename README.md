@@ -1,4 +1,4 @@
-# Hopeite-OFDR, release 1.0
+# Hopeite-OFDR, release 1.0 (release 1.1 in rehearsal)
 
 Hopeite-OFDR is a switched-channel OFDR strain interrogator in IHP SG13G2.
 It steps an external optical switch through up to eight sensing fibers, takes
@@ -29,6 +29,44 @@ back half on the eighth run's routed database passed every check but the
 record of figures (runs/rehearsal.rst). The release run repeated every
 stage of the eighth run and of the rehearsal exactly: its routed and
 final databases are bit for bit those of the rehearsal.
+
+## Release 1.1, in rehearsal
+
+Release 1.1 ends every result frame with a check byte: a CRC-8 (polynomial
+x^8 + x^2 + x + 1, initial value 0, no reflection, no final XOR) over bytes 0
+to 131, sent as byte 132, with bit 4 of byte 1 set to mark the longer frame
+(interface specification, Result frame). The ID register keeps 0x484F0001.
+
+It is made as an ECO on the signed-off release 1.0 database. rtl/, tb/ and
+model/ stay at release 1.0; the patches in eco/ are applied to a copy
+(`make eco-src`, build/eco/src), and eco/design.json describes that copy.
+`make eco-crc` takes the release's final database and, in under ten
+minutes at 8 threads:
+
+- copies the fan-in cones of the changed and new registers (eco/registers.txt)
+  from the patched synthesis into it, removes the gates left without loads,
+  and writes every removed cell;
+- places the new cells on filler sites near their pins where no Metal2
+  crosses them, moving no existing cell;
+- joins the eight check flops to leaf clock nets with room and stitches them
+  into the one chain that passes the result port, moving single flops
+  between neighbouring chains so that each of the four grows by two, and
+  writes its own chain lines;
+- routes only the nets whose pins changed, in a scratch session from the DEF
+  with every other net held as special wiring and Metal4 on top, and writes
+  that wiring into the patched database;
+- checks the new wiring with the router's own checker and for antennas, and
+  reads every mode at every sign-off corner.
+
+The method, its attempts and the faults of the first rehearsal are in
+runs/eco-trial.rst, and the second rehearsal's record in
+runs/rehearsal-1.1.rst. `make signoff` now builds release 1.1 and signs it
+off with signoff/hopeite-eco.toml and every own check; `make signoff-1.0`
+signs off release 1.0 as before, and `make` still rebuilds its database
+exactly. The release run of 1.1, one `make signoff SIGNOFF_ARGS="-j 12
+--record"` from a clean checkout in an empty build folder followed by
+`--release`, has not been made yet, so every figure in the table below is
+still release 1.0's.
 
 ## Targets and results
 
@@ -158,7 +196,11 @@ through placement, `signoff --early` on the placed database in every mode,
 the floorplan check with its rejection test, and two tests of flow scripts
 on planted inputs: the ECO's final check on ten report sets
 (`make test-eco-final`) and the fill's tile spacing on ten pairs of tiles
-(`make test-fill-spacing`).
+(`make test-fill-spacing`). For release 1.1 it then runs `make
+eco-function` (the patched copy's design, bench, coverage and mutants in
+signoff, the four survivors' proofs on the copy, and the patched model's
+checks), the result port's check-byte unit bench (`sh tests/unit/run_crc.sh`)
+and the ECO check's rejection test (`make test-eco-check`).
 
 The flow runs every stage at 8 threads, a count fixed in the Makefile, so
 that each target reaches a stage with the same command and reuses its
@@ -166,10 +208,14 @@ database: `make handoff`, `make reports` and the picture targets after
 `make signoff` rebuild nothing. The placer and router repeat their results
 only at one thread count.
 
-`make signoff` builds the chip to GDS (`make finish`) and its hand-off views
+`make signoff-1.0` builds the chip to GDS (`make finish`) and its hand-off views
 (`make views`), runs `signoff run signoff/hopeite.toml` in every mode at
 every corner, and beside it the project's own checks below; it fails if any
-of them fails. A release run is
+of them fails. `make signoff` does the same for release 1.1: the release
+1.0 database, the ECO (`make eco-crc`), its finish and views in
+build/eco/flow, `signoff run signoff/hopeite-eco.toml`, and every own check
+on the ECO's database with `make eco-check`; `make eco-handoff` and `make
+eco-reports` follow it. A release run is
 `make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout in an
 empty build folder, followed on the same database by
 `signoff run signoff/hopeite.toml --release --out build/signoff/release`,
@@ -231,6 +277,21 @@ fail once on a bad input:
   and expects a counterexample.
 - `make unit`, `make model`: unit benches against the reference model, and
   the model's own checks.
+- `make eco-check` (release 1.1): every net whose wiring differs from the
+  release's is one whose pins changed, every listed net did change its
+  pins, the cells that left are the ECO's list, the nets from res_data to
+  the pads are untouched, and the ECO stage took under 30 minutes; the
+  [frozen] block of signoff/hopeite-eco.toml agrees with the ECO's lists
+  (flow/scripts/eco_frozen.py writes it). `make test-eco-check` plants six
+  faults in a small pair of layouts.
+- The ECO stage checks its own wiring with the router's design-rule checker
+  (flow/scripts/eco_drc.py); on the first rehearsal's database it found the
+  same 24 markers as sign-off's routing check, and none on the second's.
+  It runs on a whole database, so it has no test in CI.
+- `sh tests/unit/run_crc.sh`: the patched result port alone, with frames
+  whose check byte is 0xF4, resets at ten byte positions, and frames that
+  start in the first cycle after reset. It fails the wrong polynomial and a
+  check register that is never cleared.
 
 The chip is one flat level, so there is no timing across levels to check.
 
