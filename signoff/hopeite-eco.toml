@@ -192,10 +192,11 @@ except = [
 ]
 
 # no existing cell moves, and only the nets whose pins changed are routed
+# (394) or patched where removed pins were (4)
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 374
+max = 398

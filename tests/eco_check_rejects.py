@@ -55,6 +55,7 @@ def run(folder, release, changed, listed, removed, log):
     with open(f"{folder}/flow/eco_removed_cells.txt", "w") as handle:
         handle.write("".join(f"{name} sg13g2_inv_1\n" for name in removed))
     open(f"{folder}/flow/eco_leaf_buffers.txt", "w").close()
+    open(f"{folder}/flow/eco_patched_nets.txt", "w").close()
     with open(f"{folder}/eco.log", "w") as handle:
         handle.write(log)
     result = subprocess.run([sys.executable, CHECK, "--release-def", f"{folder}/release.def",

@@ -2,8 +2,9 @@
 """Own checks of the frame-check ECO against the release 1.0 layout.
 
 - every net whose wiring changed is on the ECO's list of nets whose pins
-  changed, and every listed net did change its pins (or is a named parent
-  net of an added leaf buffer);
+  changed (routed again, or given Metal1 patches where removed pins were),
+  and every listed net did change its pins (or is a named parent net of an
+  added leaf buffer);
 - the cells that left are exactly the ECO's list of removed cells;
 - the nets from the res_data registers to their pads are untouched;
 - the ECO stage, from the release database to the ECO's final database,
@@ -74,7 +75,7 @@ def names(path):
 
 release_cells, release_nets = read_def(args.release_def)
 eco_cells, eco_nets = read_def(args.eco_def)
-listed = set(names(f"{args.flow}/eco_nets.txt"))
+listed = set(names(f"{args.flow}/eco_nets.txt")) | set(names(f"{args.flow}/eco_patched_nets.txt"))
 try:
     with open(f"{args.flow}/eco_leaf_buffers.txt") as handle:
         parents = {line.split()[1] for line in handle if len(line.split()) == 2}

@@ -28,7 +28,8 @@ stamp "database written"
 
 # The scratch router sees held wiring as special wires and misjudges
 # their ends, so the spliced database is checked as it is
-$OPENROAD_PYTHON flow/scripts/eco_drc.py --db "$ECO_FLOW/5_3_eco.odb" --nets "$ECO_FLOW/eco_nets.txt" \
+$OPENROAD_PYTHON flow/scripts/eco_drc.py --db "$ECO_FLOW/5_3_eco.odb" \
+  --nets "$ECO_FLOW/eco_nets.txt" "$ECO_FLOW/eco_patched_nets.txt" \
   --report "$ECO_FLOW/reports/5_3_eco_drc.rpt"
 ECO_FLOW=$ECO_FLOW $OPENROAD flow/scripts/eco_antenna.tcl
 stamp "routing checks done"

@@ -9,7 +9,7 @@ from openroad import Design, Tech
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
-parser.add_argument("--nets", required=True)
+parser.add_argument("--nets", required=True, nargs="+", help="files of the nets that the ECO routed or patched")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
 
@@ -17,7 +17,7 @@ tech = Tech()
 design = Design(tech)
 design.readDb(args.db)
 block = design.getBlock()
-names = [line.split()[0] for line in open(args.nets) if line.strip()]
+names = [line.split()[0] for path in args.nets for line in open(path) if line.strip()]
 boxes = []
 for name in names:
     net = block.findNet(name)
@@ -33,9 +33,9 @@ design.evalTclString(f"set status [catch {{drt::check_drc -box {{{' '.join(str(v
                      f"-output_file {args.report} -marker_name eco}} message]")
 if design.evalTclString("set status") != "0":
     sys.exit(f"eco_drc: the check failed: {design.evalTclString('set message')}")
-# Markers on one net alone are the clock trunks' own wider spacing, which
-# the checker applies to a trunk's pieces against each other; only markers
-# between two nets, one of them routed by the ECO, count.
+# Markers on the clock trunks alone are their own wider spacing, which the
+# checker applies to a trunk's pieces against each other; only markers that
+# involve a net that the ECO routed or patched count.
 import re
 
 listed = set(names)
@@ -46,10 +46,10 @@ with open(args.report) as handle:
 for marker in text.split("violation type:")[1:]:
     total += 1
     sources = set(re.findall(r"net:(\S+)", marker))
-    if len(sources) >= 2 and sources & listed:
+    if sources & listed:
         counted.append(marker.split("\n")[0].strip() + ": " + " ".join(sorted(sources)))
 print(f"eco_drc: {total} markers in ({', '.join(f'{value / 1000:.1f}' for value in area)}) um, "
-      f"{len(counted)} between a routed net and another")
+      f"{len(counted)} on a net that the ECO routed or patched")
 for line in counted[:20]:
     print(f"eco_drc:   {line}")
 sys.exit(1 if counted else 0)

@@ -33,6 +33,8 @@ with open(f"{args.flow}/eco_removed_cells.txt") as handle:
 sinks = names(f"{args.flow}/eco_new_sinks.txt")
 leaves = names(f"{args.flow}/eco_leaf_buffers.txt")
 nets = names(f"{args.flow}/eco_nets.txt")
+with open(f"{args.flow}/eco_patched_nets.txt") as handle:
+    patched = [line.split()[0] for line in handle if line.strip()]
 if not removed or not sinks or not nets:
     sys.exit("eco_frozen: an ECO list is empty")
 
@@ -52,13 +54,14 @@ except = [
 {quoted(removed + sinks + leaves)}]
 
 # no existing cell moves, and only the nets whose pins changed are routed
+# ({len(nets)}) or patched where removed pins were ({len(patched)})
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = {len(nets)}
+max = {len(nets) + len(patched)}
 """
 
 with open(args.config) as handle:

@@ -307,8 +307,6 @@ def removable(inst):
     return True
 
 
-# A net that only lost pins of removed cells keeps its wiring: the stub that
-# is left ends on a site that only fillers take.
 lost_pins = set()
 kept_dead = []
 gone_inputs = []
@@ -339,7 +337,27 @@ while pending:
             lost_pins.add(other.getName())
     removed.append((inst.getName(), inst.getMaster().getName()))
     footprint = inst.getBBox()
-    gone_inputs.append((odb.Rect(footprint.xMin(), footprint.yMin(), footprint.xMax(), footprint.yMax()), None,
+    orient = str(inst.getOrient())
+    width, height = inst.getMaster().getWidth(), inst.getMaster().getHeight()
+    pin_rects = {}
+    for iterm in inst.getITerms():
+        rects = []
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() is None or box.getTechLayer().getName() != "Metal1":
+                    continue
+                x0, x1 = box.xMin(), box.xMax()
+                y0, y1 = box.yMin(), box.yMax()
+                if orient in ("MY", "R180"):
+                    x0, x1 = width - x1, width - x0
+                if orient in ("MX", "R180"):
+                    y0, y1 = height - y1, height - y0
+                if orient not in ("R0", "MX", "MY", "R180"):
+                    fail(f"{inst.getName()} has orientation {orient}")
+                rects.append(odb.Rect(footprint.xMin() + x0, footprint.yMin() + y0,
+                                      footprint.xMin() + x1, footprint.yMin() + y1))
+        pin_rects[iterm.getMTerm().getName()] = rects
+    gone_inputs.append((odb.Rect(footprint.xMin(), footprint.yMin(), footprint.xMax(), footprint.yMax()), pin_rects,
                         {iterm.getMTerm().getName(): (iterm.getNet().getName(), iterm.getBBox())
                          for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None}))
     odb.dbInst.destroy(inst)
@@ -580,8 +598,11 @@ def via_landings(net, box):
             if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
                 for via_box in via.getBoxes():
                     if via_box.getTechLayer().getName() == "Metal1":
-                        found.append((x + via_box.xMin(), y + via_box.yMin(), x + via_box.xMax(), y + via_box.yMax()))
+                        found.append((x + via_box.xMin(), y + via_box.yMin(), x + via_box.xMax(), y + via_box.yMax(), x, y))
     return found
+
+
+anchored = set()
 
 
 def anchor_inverter(source, index):
@@ -620,6 +641,7 @@ def anchor_inverter(source, index):
                             for site in range(first, first + master.getWidth() // site_width):
                                 if 0 <= site < len(state):
                                     state[site] = 2
+                            anchored.add((source.getName(), landing[4], landing[5]))
                             return inverter, pins
     return None, None
 
@@ -971,6 +993,45 @@ over = [net.getName() for net in block.getNets() if net.getName() in changed_net
 if over:
     fail(f"nets over the fanout limit: {over[:5]}")
 
+# Nets that only lost pins of removed gates
+# Their vias still land where the gates' pins were, and a via's own Metal1
+# is under the minimum area (the second rehearsal's sign-off found 58 such
+# landings). Such a net is routed again, unless it runs on Metal5 or above:
+# then its wiring stays and gets a Metal1 patch the shape of the removed
+# pin at each landing, which is the metal that stood there before.
+metal1 = db.getTech().findLayer("Metal1")
+patched = []
+for name in sorted(lost_pins - changed_nets):
+    net = block.findNet(name)
+    if net is None or net.getWire() is None:
+        continue
+    if not uses_upper(net):
+        changed_nets.add(name)
+        continue
+    patches_added = 0
+    encoder = odb.dbWireEncoder()
+    encoder.append(net.getWire())
+    for footprint, pin_rects, pins in gone_inputs:
+        for pin_name, (net_name, pin_bbox) in pins.items():
+            if net_name != name:
+                continue
+            for landing in via_landings(net, pin_bbox):
+                x, y = landing[4], landing[5]
+                if (name, x, y) in anchored:
+                    continue
+                rect = next((rect for rect in pin_rects.get(pin_name, ())
+                             if rect.xMin() <= x <= rect.xMax() and rect.yMin() <= y <= rect.yMax()), None)
+                if rect is None:
+                    fail(f"{name}: no Metal1 of the removed pin {pin_name} under its via at ({x}, {y})")
+                encoder.newPath(metal1, "ROUTED")
+                encoder.addPoint(x, y)
+                encoder.addRect(rect.xMin() - x, rect.yMin() - y, rect.xMax() - x, rect.yMax() - y)
+                patches_added += 1
+    encoder.end()
+    if patches_added:
+        patched.append(name)
+        print(f"eco_patch: {name} keeps its wiring, with {patches_added} Metal1 patches where removed pins were")
+
 # Power pins, fillers in the gaps, and a placement check
 tcl("global_connect")
 tcl("filler_placement -prefix ECO_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}")
@@ -1001,8 +1062,8 @@ with open(f"{out_dir}/eco_new_sinks.txt", "w") as handle:
 # every new flop found a leaf with room, so no leaf buffer is added
 with open(f"{out_dir}/eco_leaf_buffers.txt", "w") as handle:
     pass
-with open(f"{out_dir}/eco_kept_nets.txt", "w") as handle:
-    handle.write("".join(f"{name}\n" for name in sorted(lost_pins - set(changed_nets))))
+with open(f"{out_dir}/eco_patched_nets.txt", "w") as handle:
+    handle.write("".join(f"{name}\n" for name in patched))
 with open(f"{out_dir}/eco_scan_chains.txt", "w") as handle:
     for index, chain in enumerate(chains):
         handle.write(f"Scan chain {index}: {len(chain)} flops, ends at {chain[-1].getName()}\n")
