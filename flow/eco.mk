@@ -79,6 +79,7 @@ test-eco-check:
 
 # hand-off and reports of release 1.1, from its database and sign-off
 eco-handoff:
-	@$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) SIGNOFF_REPORT=build/signoff/hopeite-eco/report.json
+	@$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS) SIGNOFF_REPORT=build/signoff/hopeite-eco/report.json \
+	  SIGNOFF_CONFIG=signoff/hopeite-eco.toml
 eco-reports:
 	@$(MAKE) --no-print-directory reports $(ECO_CHECK_VARS) SIGNOFF_NAME=hopeite-eco

@@ -5,6 +5,7 @@ PAD_ORDER       = $(FLOW_DIR)/reports/pad_order.tsv
 PAD_CHECK       = $(FLOW_DIR)/reports/pad_order_check.txt
 PAD_DOCUMENTS   = --plan doc/plan.rst --interface doc/interface.rst
 SIGNOFF_REPORT ?= build/signoff/hopeite/report.json
+SIGNOFF_CONFIG ?= signoff/hopeite.toml
 
 .PHONY: handoff pad-order check-pad-order test-pad-order
 
@@ -13,7 +14,7 @@ SIGNOFF_REPORT ?= build/signoff/hopeite/report.json
 handoff: views check-pad-order scan-chains
 	python3 flow/scripts/handoff_collect.py --flow-dir $(FLOW_DIR) --out $(HANDOFF_DIR) \
 	  --views $(VIEWS) --pad-order $(PAD_ORDER) --pad-check $(PAD_CHECK) \
-	  --scan-chains $(SCAN_CHAINS) --signoff-report $(SIGNOFF_REPORT)
+	  --scan-chains $(SCAN_CHAINS) --signoff-report $(SIGNOFF_REPORT) --signoff-config $(SIGNOFF_CONFIG)
 
 pad-order: $(FINAL_DEPS)
 	mkdir -p $(FLOW_DIR)/reports

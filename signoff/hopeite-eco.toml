@@ -192,11 +192,12 @@ except = [
 ]
 
 # no existing cell moves, and only the nets whose pins changed are routed
-# (394) or patched where removed pins were (4)
+# (394), patched where removed pins were (4) or removed
+# with their dead driver (158); sign-off counts all three as rerouted
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 398
+max = 556

@@ -34,17 +34,18 @@ def base():
     cells += [("g1", "sg13g2_nand2_1", 900), ("g2", "sg13g2_inv_1", 910), ("g4", "sg13g2_inv_1", 920)]
     nets.append(("n1", [("g1", "Y"), ("g2", "A")], "( 900 0 ) ( 910 0 )"))
     nets.append(("n2", [("g1", "Y"), ("g4", "A")], "( 900 5 ) ( 920 5 )"))
+    nets.append(("n9", [("g2", "Y")], "( 910 0 ) ( 912 0 )"))
     return cells, nets
 
 
 def eco(cells, nets):
     cells = [cell for cell in cells if cell[0] != "g2"] + [("eco_g3", "sg13g2_inv_1", 930)]
-    nets = [net for net in nets if net[0] != "n1"]
+    nets = [net for net in nets if net[0] not in ("n1", "n9")]
     nets.append(("n1", [("g1", "Y"), ("eco_g3", "A")], "( 900 0 ) ( 930 0 )"))
     return cells, nets
 
 
-def run(folder, release, changed, listed, removed, log):
+def run(folder, release, changed, listed, removed, log, removed_nets):
     with open(f"{folder}/release.def", "w") as handle:
         handle.write(layout(*release))
     with open(f"{folder}/eco.def", "w") as handle:
@@ -56,6 +57,8 @@ def run(folder, release, changed, listed, removed, log):
         handle.write("".join(f"{name} sg13g2_inv_1\n" for name in removed))
     open(f"{folder}/flow/eco_leaf_buffers.txt", "w").close()
     open(f"{folder}/flow/eco_patched_nets.txt", "w").close()
+    with open(f"{folder}/flow/eco_removed_nets.txt", "w") as handle:
+        handle.write("".join(f"{name}\n" for name in removed_nets))
     with open(f"{folder}/eco.log", "w") as handle:
         handle.write(log)
     result = subprocess.run([sys.executable, CHECK, "--release-def", f"{folder}/release.def",
@@ -88,14 +91,17 @@ nets = [(name, pins, "( 3 10 ) ( 4 20 )" if name == "net_pad3" else routing) for
 cases.append(("result data net", release, (cells, nets), ["n1", "net_pad3"], ["g2"], good_log, 1,
               "result data nets touched"))
 
+# a net gone that the ECO did not list
+cases.append(("unlisted net removal", release, changed, ["n1"], ["g2"], good_log, 1, "nets gone but not listed", ()))
+
 # over the time limit, and no time at all
 cases.append(("slow", release, changed, ["n1"], ["g2"], "eco_crc: final check done at 31 min 0 s\n", 1, "the limit is 30"))
 cases.append(("no time", release, changed, ["n1"], ["g2"], "", 1, "0 lines with the ECO's final time"))
 
 failed = 0
 with tempfile.TemporaryDirectory() as folder:
-    for name, release_case, eco_case, listed, removed, log, status, words in cases:
-        code, output = run(folder, release_case, eco_case, listed, removed, log)
+    for name, release_case, eco_case, listed, removed, log, status, words, *gone in cases:
+        code, output = run(folder, release_case, eco_case, listed, removed, log, gone[0] if gone else ("n9",))
         ok = code == status and words in output
         failed += not ok
         print(f"{'ok  ' if ok else 'FAIL'} {name}: exit {code}, expected {status} with '{words}'")

@@ -82,6 +82,7 @@ try:
 except OSError as error:
     sys.exit(f"eco_check: cannot read the leaf buffer list: {error.strerror}")
 removed = set(names(f"{args.flow}/eco_removed_cells.txt"))
+removed_nets = set(names(f"{args.flow}/eco_removed_nets.txt"))
 
 # Rerouted nets
 rerouted = set()
@@ -106,6 +107,13 @@ if gone != removed:
     problems.append(f"cells gone but not listed: {sorted(gone - removed)[:5]}; "
                     f"listed but present: {sorted(removed - gone)[:5]}")
 print(f"eco_check: {len(gone)} cells removed, {len(set(eco_cells) - set(release_cells))} added")
+
+# Removed nets
+gone_nets = set(release_nets) - set(eco_nets)
+if gone_nets != removed_nets:
+    problems.append(f"nets gone but not listed: {sorted(gone_nets - removed_nets)[:5]}; "
+                    f"listed but present: {sorted(removed_nets - gone_nets)[:5]}")
+print(f"eco_check: {len(gone_nets)} nets removed with their dead drivers")
 
 # res_data to the pads
 pending = [name for name, (pins, _) in release_nets.items()

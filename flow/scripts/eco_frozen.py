@@ -35,6 +35,7 @@ leaves = names(f"{args.flow}/eco_leaf_buffers.txt")
 nets = names(f"{args.flow}/eco_nets.txt")
 with open(f"{args.flow}/eco_patched_nets.txt") as handle:
     patched = [line.split()[0] for line in handle if line.strip()]
+gone = names(f"{args.flow}/eco_removed_nets.txt")
 if not removed or not sinks or not nets:
     sys.exit("eco_frozen: an ECO list is empty")
 
@@ -54,14 +55,15 @@ except = [
 {quoted(removed + sinks + leaves)}]
 
 # no existing cell moves, and only the nets whose pins changed are routed
-# ({len(nets)}) or patched where removed pins were ({len(patched)})
+# ({len(nets)}), patched where removed pins were ({len(patched)}) or removed
+# with their dead driver ({len(gone)}); sign-off counts all three as rerouted
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = {len(nets) + len(patched)}
+max = {len(nets) + len(patched) + len(gone)}
 """
 
 with open(args.config) as handle:

@@ -309,6 +309,7 @@ def removable(inst):
 
 lost_pins = set()
 kept_dead = []
+removed_nets = []
 gone_inputs = []
 pending = list(old_d_nets)
 while pending:
@@ -372,6 +373,7 @@ while pending:
                 odb.dbInst.destroy(diode)
         changed_nets.discard(other.getName())
         lost_pins.discard(other.getName())
+        removed_nets.append(other.getName())
         odb.dbNet.destroy(other)
 print(f"eco_patch: {len(removed)} cells removed, {len(created)} created, "
       f"{len(kept_dead)} dead gates kept for their Metal5 wiring {kept_dead}")
@@ -1062,6 +1064,8 @@ with open(f"{out_dir}/eco_new_sinks.txt", "w") as handle:
 # every new flop found a leaf with room, so no leaf buffer is added
 with open(f"{out_dir}/eco_leaf_buffers.txt", "w") as handle:
     pass
+with open(f"{out_dir}/eco_removed_nets.txt", "w") as handle:
+    handle.write("".join(f"{name}\n" for name in removed_nets))
 with open(f"{out_dir}/eco_patched_nets.txt", "w") as handle:
     handle.write("".join(f"{name}\n" for name in patched))
 with open(f"{out_dir}/eco_scan_chains.txt", "w") as handle:
