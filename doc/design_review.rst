@@ -220,3 +220,32 @@ Status after the release run (runs, release run: release 1.0, at commit
   10 ns input budget (+22.045 ns of setup at slow, ``make reports``).
   DR-9 holds: the layout check finds the 83 pads on their edges in the
   planned order, and sign-off's goals check the die at 2,993.76 um square.
+
+Status after the release 1.1 rehearsals (runs, ECO trial, and rehearsal of
+release 1.1):
+
+- DR-15 holds on the third rehearsal's database: the chains are 4 x 1,961
+  (``make check-layout``), and ``make scan-chains`` and ``make
+  scan-flush`` read the ECO's chain lines and flush 256 bits through each
+  chain with no mismatch.
+- DR-16 holds: sign-off's frozen check passes its ten points with only the
+  158 removed gates and the eight new sinks excepted, and ``make eco-check``
+  finds the removed cells and nets equal to the ECO's lists.
+- DR-17 holds: the ECO routed 394 nets whose pins changed, with every other
+  net held, in 11.1 minutes in all; every trunk keeps its wiring and rule,
+  and Metal5 to TopMetal2 are unchanged. Two rehearsals failed first, on
+  held patches the scratch router did not see and on via landings left
+  without their pins, and both causes are mended. The goal on rerouted
+  nets failed in the third rehearsal only because sign-off also counts the
+  158 removed nets; the goal now counts them, and a run of frozen and goals
+  on the same database is in the rehearsal's record.
+- DR-18 holds: the ID keeps 0x484F0001, every bench run checks bit 4 of
+  byte 1 and the check byte of every frame, and setup at slow stays at
+  +0.016 ns on the register read.
+- DR-19 holds: each new flop went onto a leaf with room, no leaf buffer was
+  added, and sign-off's electrical (fanout at most 8) and clocks checks
+  pass.
+- DR-20 holds: ``make eco-check`` finds the 24 nets from res_data to the
+  pads untouched; the port budgets of ``make eco-reports`` are in the
+  rehearsal's record.
+

@@ -48,7 +48,7 @@ Placing the new cells
 ---------------------
 
 The ECO copies 244 cone cells and 8 check flops in, removes 158 dead gates
-and routes 374 nets (second rehearsal). The new cells go on filler sites near their pins, and
+and routes 394 nets (third rehearsal). The new cells go on filler sites near their pins, and
 that choice decided whether the nets could be routed with the rest held,
 because the release routing runs Metal2 freely over fillers and a held wire
 cannot step aside for a pin via:
@@ -65,7 +65,7 @@ no Metal2 over the cell                      15.5 um   823, 315, 316, 26, 9, 7, 
                                                        then 7 to pass 20
 ============================================ ========= ============================ ===========
 
-The remaining seven markers were Metal2 spacing, each between a rerouted
+The seven markers left were Metal2 spacing, each between a rerouted
 net and a held one at an existing cell's pin, like the two of the trial.
 
 A clip check of the seven places
@@ -100,11 +100,11 @@ see:
   run on Metal5 to the old byte mux, removed their Via4 vias, as did
   rerouting four nets that had only lost pins of removed gates and
   removing one dead gate's net. Nets that only lose pins of removed gates
-  now keep their wiring (24 of them; the stub ends on a site that only
-  fillers take), a dead gate whose net reaches Metal5 stays (1), and each
-  drift bit is read by an inverter placed on the site of the gate it fed,
-  with its input pin over that gate's Via1 landing, and a second inverter
-  near the new loads.
+  then kept their wiring (the second rehearsal shows why that was not
+  enough), a dead gate whose net reaches Metal5 stays (1), and each drift
+  bit is read by an inverter placed on the site of the gate it fed, with
+  its input pin over that gate's Via1 landing, and a second inverter near
+  the new loads.
 - Electrical failed on three copied nets with ten loads, as the patched
   synthesis wrote them. Those nets now get a buffer each (3).
 
@@ -125,20 +125,22 @@ the ECO never touched. The release database read back from its own DEF gave
 the same figures: a database made from DEF has lost the netlist's hierarchy,
 and the timer matched none of the extracted names of 1,000 pins. So the
 ECO's database is now the patched database with the routed nets' wiring
-written into it from the scratch DEF (flow/scripts/eco_splice.py: in the second rehearsal
-374 nets, 4,116 wires, 3,668 vias, 632 patches). In the second rehearsal its final check matches the
-release at slow, since no path of the change comes near the worst ones:
+written into it from the scratch DEF (flow/scripts/eco_splice.py: in the third rehearsal
+394 nets, 4,171 wires, 3,771 vias, 692 patches). In the third rehearsal its
+final check matches the release at slow, since no path of the change comes
+near the worst ones:
 
 ======== ======================== ========================
 mode     setup slow / typ / fast  hold slow / typ / fast
 ======== ======================== ========================
-func     +0.016 / +3.514 / +5.351 +0.122 / +0.076 / +0.032
-bist     +0.016 / +3.514 / +5.351 +0.122 / +0.076 / +0.032
-shift    +1.243 / +4.220 / +5.857 +0.122 / +0.076 / +0.032
-capture  +0.016 / +3.514 / +5.351 +0.122 / +0.076 / +0.032
+func     +0.016 / +3.514 / +5.352 +0.122 / +0.076 / +0.032
+bist     +0.016 / +3.514 / +5.352 +0.122 / +0.076 / +0.032
+shift    +1.243 / +4.220 / +5.854 +0.122 / +0.076 / +0.032
+capture  +0.016 / +3.514 / +5.352 +0.122 / +0.076 / +0.032
 ======== ======================== ========================
 
 The whole ECO stage, from the release database to this check, took
-9.9 min at 8 threads in the second rehearsal: 0.5 min for the logic,
-placement and scan, 4.6 for routing, 0.1 for the splice, 2.5 for the
-router's check and the antenna check and 2.1 for the final check.
+11.1 min at 8 threads in the third rehearsal: 0.6 min for the logic,
+placement and scan, 5.9 for routing (the router's 20 passes went from 751
+markers to 7), 0.1 for the splice, 2.6 for the router's check and the
+antenna check, and 2.0 for the final check.

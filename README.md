@@ -40,8 +40,8 @@ to 131, sent as byte 132, with bit 4 of byte 1 set to mark the longer frame
 It is made as an ECO on the signed-off release 1.0 database. rtl/, tb/ and
 model/ stay at release 1.0; the patches in eco/ are applied to a copy
 (`make eco-src`, build/eco/src), and eco/design.json describes that copy.
-`make eco-crc` takes the release's final database and, in under ten
-minutes at 8 threads:
+`make eco-crc` takes the release's final database and, in 11.1 minutes
+at 8 threads in the third rehearsal:
 
 - copies the fan-in cones of the changed and new registers (eco/registers.txt)
   from the patched synthesis into it, removes the gates left without loads,
@@ -58,8 +58,8 @@ minutes at 8 threads:
 - checks the new wiring with the router's own checker and for antennas, and
   reads every mode at every sign-off corner.
 
-The method, its attempts and the faults of the first rehearsal are in
-runs/eco-trial.rst, and the second rehearsal's record in
+The method, its attempts and the faults of the first two rehearsals are in
+runs/eco-trial.rst, and the third rehearsal's record in
 runs/rehearsal-1.1.rst. `make signoff` now builds release 1.1 and signs it
 off with signoff/hopeite-eco.toml and every own check; `make signoff-1.0`
 signs off release 1.0 as before, and `make` still rebuilds its database
@@ -100,8 +100,42 @@ still release 1.0's.
 
 ## Open items and weaknesses
 
-The pending list is empty. These items stand outside release 1.0, or are
-weaknesses that the release run shows:
+The pending list is empty. For release 1.1:
+
+- **Release run**: the third rehearsal (runs/rehearsal-1.1.rst) is no
+  release. One `make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean
+  checkout in an empty build folder, started early in a session, then
+  `signoff run signoff/hopeite-eco.toml --release`, `make eco-handoff` and
+  `make eco-reports`, are still to come, and the README then moves to
+  release 1.1 with that run's figures.
+- **A frame right after reset** can't be sent by the chip: either reset
+  empties the frame buffer, and the next frame needs a whole sweep. The
+  chip bench starts that sweep as soon as the chip is armed and checks the
+  next frame in full; the frame that starts in the first cycle after each
+  reset ends is shown by the result port's unit bench alone
+  (tests/unit/run_crc.sh), with rst_n and res_rst_n released together.
+  On the chip res_rst_n is released two res_clk edges after rst_n, and in a
+  copy of that bench which modelled this, a frame closed in the first cycle
+  after the release lost its header byte when the release fell just after a
+  res_clk edge. Release 1.0 has the same timing, and no frame can close that
+  early in use.
+- **The check register's two clears** (in the idle slot and on reset) are
+  each enough on their own, since a complete frame leaves the register at 0
+  and a cut frame always comes with a reset; removing either one changes no
+  output, so no test can catch that. None of the 50 drawn mutants lands in
+  the new logic (the draw is release 1.0's), and `make eco-function` does
+  not itself compare its survivors with the four proved ones.
+- **The scratch router** reports a few Metal2 spacing markers of its own
+  at held wires' ends (seven in the third rehearsal) that the router's check
+  of the spliced database and sign-off do not find; the ECO judges its
+  wiring by the check on the database.
+- The 0xF4 case on the chip is a frame the bench builds with BASE_SEG chosen
+  so that its check byte is 0xF4; the string "123456789" itself can't pass
+  through the chip and is covered by the bench's self-test and the unit
+  bench.
+
+These items stand outside release 1.0, or are weaknesses that the release
+run shows:
 
 - **Setup margin**: setup at slow is met by 0.016 ns, on the register
   file's read (u_spi/bus_addr[10] to u_regs/register_data[25]; the next
@@ -113,8 +147,9 @@ weaknesses that the release run shows:
 - **ECO routing**: each pass routes every trunk net again (463 or 464 of
   them), besides the nets that it changed; holding the trunks as special
   nets crashed the router. The stage took 59.0 minutes in the release
-  run. An ECO that holds the trunks and routes only the changed nets waits
-  for after release 1.0.
+  run. Release 1.1's ECO holds every other net, the trunks included, and
+  routes only the changed nets, in 11.1 minutes (runs/eco-trial.rst); the
+  timing ECO of release 1.0 is unchanged.
 - **Memory clock lead**: the tree clocks every memory 0.55 ns ahead of
   its capture registers, one figure for all twelve. At global route that
   puts u_ref_2 0.850 ns ahead (the reference banks at +0.399, +0.695,
@@ -286,7 +321,7 @@ fail once on a bad input:
   faults in a small pair of layouts.
 - The ECO stage checks its own wiring with the router's design-rule checker
   (flow/scripts/eco_drc.py); on the first rehearsal's database it found the
-  same 24 markers as sign-off's routing check, and none on the second's.
+  same 24 markers as sign-off's routing check, and none on the third's.
   It runs on a whole database, so it has no test in CI.
 - `sh tests/unit/run_crc.sh`: the patched result port alone, with frames
   whose check byte is 0xF4, resets at ten byte positions, and frames that
