@@ -254,6 +254,7 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
 	bash tests/eco_final_rejects.sh
 	python3 tests/fill_spacing_test.py
+	python3 tests/mutants/survivors.py --self-test
 	$(MAKE) --no-print-directory eco-function
 	sh tests/unit/run_crc.sh
 	python3 tests/eco_check_rejects.py

@@ -17,6 +17,7 @@ ECO_MUTANT_PROOFS = python3 tests/mutants/prove.py --source $(ECO_SRC) --out $(E
 eco-function: eco-src
 	signoff run signoff/hopeite-eco.toml --only design,bench,coverage,mutants \
 	  --out $(ECO_FUNCTION_OUT) $(ECO_FUNCTION_ARGS)
+	python3 tests/mutants/survivors.py $(ECO_FUNCTION_OUT)/report.json
 	$(ECO_MUTANT_PROOFS)
 	$(ECO_MODEL_TESTS)
 

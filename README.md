@@ -123,8 +123,8 @@ The pending list is empty. For release 1.1:
   each enough on their own, since a complete frame leaves the register at 0
   and a cut frame always comes with a reset; removing either one changes no
   output, so no test can catch that. None of the 50 drawn mutants lands in
-  the new logic (the draw is release 1.0's), and `make eco-function` does
-  not itself compare its survivors with the four proved ones.
+  the new logic (the draw is release 1.0's); the unit bench is what tests
+  the check register.
 - **The scratch router** reports a few Metal2 spacing markers of its own
   at held wires' ends (seven in the third rehearsal) that the router's check
   of the spliced database and sign-off do not find; the ECO judges its
@@ -233,8 +233,8 @@ on planted inputs: the ECO's final check on ten report sets
 (`make test-eco-final`) and the fill's tile spacing on ten pairs of tiles
 (`make test-fill-spacing`). For release 1.1 it then runs `make
 eco-function` (the patched copy's design, bench, coverage and mutants in
-signoff, the four survivors' proofs on the copy, and the patched model's
-checks), the result port's check-byte unit bench (`sh tests/unit/run_crc.sh`)
+signoff, its survivors compared with the four proved ones, their proofs on
+the copy, and the patched model's checks), the result port's check-byte unit bench (`sh tests/unit/run_crc.sh`)
 and the ECO check's rejection test (`make test-eco-check`).
 
 The flow runs every stage at 8 threads, a count fixed in the Makefile, so
@@ -309,7 +309,12 @@ fail once on a bad input:
 - `make mutant-proofs`: k-induction proofs (SymbiYosys) that each of the
   four surviving control mutants leaves every read of its register
   unchanged. `make test-mutant-proofs` breaks each shadow register at a read
-  and expects a counterexample.
+  and expects a counterexample. `make eco-function` compares the survivors
+  of the patched copy's sign-off with these four, by file, line and register
+  (tests/mutants/survivors.py); its `--self-test`, in CI, plants five bad
+  reports (a survivor without a proof, a proved site at another line, no
+  mutants check, a check that did not run, a note that does not parse) and
+  expects each to fail.
 - `make unit`, `make model`: unit benches against the reference model, and
   the model's own checks.
 - `make eco-check` (release 1.1): every net whose wiring differs from the
