@@ -249,3 +249,30 @@ release 1.1):
   pads untouched; the port budgets of ``make eco-reports`` are in the
   rehearsal's record.
 
+Status after the release run of release 1.1 (runs, release run: release
+1.1, at commit 96dfa4d), which rebuilt release 1.0's database with its md5
+sums and made on it an ECO bit for bit that of the third rehearsal:
+
+- DR-15 holds: the chains are 4 x 1,961 (``make check-layout``), the eight
+  check flops are in chain 2, and ``make scan-chains`` and ``make
+  scan-flush`` read the ECO's chain lines and flush 256 bits through each
+  chain of the ECO's final netlist with no mismatch.
+- DR-16 holds: sign-off's frozen check passes its ten points with only the
+  158 removed gates and the eight new sinks excepted, and ``make eco-check``
+  finds the removed cells (539, 381 of them fillers) and the removed nets
+  (158) equal to the ECO's lists.
+- DR-17 holds: the ECO routed the 394 nets whose pins changed with every
+  other net held, in 10.3 minutes in all; no trunk net was routed, every
+  trunk keeps its rule (``make check-layout``: 456 trunk nets), Metal5 to
+  TopMetal2 are unchanged, and sign-off's goal nets_rerouted reads 556
+  against 556 (394 routed, 4 patched, 158 removed).
+- DR-18 holds: the ID keeps 0x484F0001, every bench run checks bit 4 of
+  byte 1 and the check byte of every frame (17 of 17 runs, 24 of 24
+  gate-level runs), and setup at slow stays at +0.016 ns on the register
+  read.
+- DR-19 holds: each new flop went onto a leaf with room, no leaf buffer was
+  added, and sign-off's electrical (fanout at most 8) and clocks checks
+  pass.
+- DR-20 holds: ``make eco-check`` finds the 24 nets from res_data to the
+  pads untouched, and ``make eco-reports`` reads the result port's output
+  hold at fast as release 1.0's, +0.043 ns (res_valid).

@@ -15,7 +15,42 @@ empty build folder, with no stage run by hand, signed off by that run's
 ``make signoff`` and by ``signoff run --release`` on its database. Every
 figure below comes from that run and from ``make reports`` and ``make
 handoff`` on its database. Where a figure comes from somewhere else, that
-is said next to it.
+is said next to it. Release 1.1 changes only the result frame; the next
+section gives what differs in it.
+
+Release 1.1
+-----------
+
+Release 1.1 (runs, release run: release 1.1) is release 1.0's database
+with one ECO: every result frame gets a CRC-8 check byte as byte 132, and
+bit 4 of byte 1 marks the 133-byte frame (interface specification, Result
+frame). The ECO moved no cell and changed no pad, no pin, no clock tree net
+and nothing on Metal5, TopMetal1 or TopMetal2, so the supplies, pads, clocks,
+resets, board timing, BIST and the process monitor square below hold for
+both releases. These figures differ, all from the release 1.1 run, its
+``make eco-reports`` and its ``make eco-handoff``:
+
+- Power and IR drop (signoff power and ir at the typical corner): operation
+  104.0 mW with 0.72% of drop on VDD and 0.62% on VSS, memory BIST
+  147.8 mW, 1.03% and 0.85%, scan shift 62.0 mW, 0.32% and 0.26%,
+  at-speed capture 281.1 mW, 1.45% and 1.18%.
+- Timing: setup +0.016 ns at slow (the register file's read, as before),
+  shift +1.243 ns; hold +0.032 ns at fast (ref_din[203] into u_ref_3's
+  A_DIN[11]); the result port's output hold +0.043 ns at fast (res_valid),
+  since the ECO left the nets from res_data to the pads untouched.
+- Scan: four chains of 1,961 flops each, 7,844 flip-flops in all. The
+  eight check flops u_core/u_result/crc[7:0] sit in chain 2, and eight
+  single flops moved between neighbouring chains where two chains meet. The
+  first and last flop of each chain are those of the table in section Test
+  modes. The
+  check flops are on core_clk directly and take the datapath reset
+  (u_core/dp_rst_n), which follows rst_n in test mode. ``make scan-flush``
+  shifted 256 bits through each chain of the ECO's final netlist with no
+  mismatch.
+- Hand-off views: ``make eco-handoff`` collects the same eighteen files and
+  manifest from the ECO's final database into build/eco/flow/handoff, with
+  the same names. Its scan-chain description has the four lengths of 1,961
+  and the eight new flop records.
 
 Supplies
 --------
@@ -428,8 +463,8 @@ list, by ``make check-layout``.
 Known limits and open items
 ---------------------------
 
-Release 1.0 is signed off and its pending list is empty. These limits
-stand:
+Releases 1.0 and 1.1 are signed off and the pending list is empty. These
+limits stand for both:
 
 - Setup at the slow corner is met by 16 ps, on the register file's read
   from the SPI bus address; the chip has little setup margin at 8.68 ns

@@ -19,3 +19,23 @@ hopeite,setup_slack_ns,0.016183
 hopeite,synth_cells,57764
 hopeite,timed_endpoints,84632
 hopeite,wire_length_um,4.55059e+06
+hopeite-eco,bench_bist_from_ns,45655
+hopeite-eco,bench_bist_to_ns,142555
+hopeite-eco,bench_capture_from_ns,29538
+hopeite-eco,bench_capture_to_ns,38426
+hopeite-eco,bench_fiber_cycles,10190
+hopeite-eco,cell_area_um2,1.14754e+06
+hopeite-eco,core_area_um2,5.14382e+06
+hopeite-eco,die_area_um2,8.9626e+06
+hopeite-eco,die_squareness_um,0
+hopeite-eco,excepted_endpoints,9824
+hopeite-eco,exceptions,29
+hopeite-eco,hold_slack_ns,0.031678
+hopeite-eco,max_delays_ns,8.68
+hopeite-eco,multicycles,3
+hopeite-eco,period_ns,8.68
+hopeite-eco,power_mw,103.952
+hopeite-eco,setup_slack_ns,0.016108
+hopeite-eco,synth_cells,57822
+hopeite-eco,timed_endpoints,84736
+hopeite-eco,wire_length_um,4.56641e+06

@@ -1,47 +1,45 @@
-# Hopeite-OFDR, release 1.0 (release 1.1 in rehearsal)
+# Hopeite-OFDR, release 1.1
 
 Hopeite-OFDR is a switched-channel OFDR strain interrogator in IHP SG13G2.
 It steps an external optical switch through up to eight sensing fibers, takes
 one laser sweep per fiber from a dual 14-bit ADC, resamples the main
 interferometer at the zero crossings of the auxiliary one, and reports the
-strain shift of 32 gauge segments per fiber on an 8-bit result port. The core
-runs at 115.2 MHz with twelve SRAM macros behind an 83-pad ring, on a die of
-2,993.76 um a side.
+strain shift of 32 gauge segments per fiber on an 8-bit result port, each
+frame closed by a CRC-8 check byte. The core runs at 115.2 MHz with twelve
+SRAM macros behind an 83-pad ring, on a die of 2,993.76 um a side.
 
-![layout](runs/layout.png)
+![layout](runs/layout-1.1.png)
 
-Release 1.0 is the release run (runs/release-1.0.rst): one
+Release 1.1 is the release run (runs/release-1.1.rst): one
 `make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout of
-commit 5787aa4 in an empty build folder, with no stage run by hand. Its
+commit 96dfa4d in an empty build folder, with no stage run by hand. It
+rebuilt the release 1.0 database exactly (6_final.odb, 6_final.def and
+6_final.v have release 1.0's md5 sums, given on the run's page), made the
+ECO on it, and signed the result off with signoff/hopeite-eco.toml. Its
 verdict is **SIGNOFF PASS**, with every own check passing and `make em`
-passing, and `signoff run signoff/hopeite.toml --release` on the same
-database gave **SIGNOFF PASS** (30 checks, the lock of the specification's
-limits and the record of figures among them). The pending list is empty. Every figure
-below comes from that run, or from `make reports` and `make handoff` on
-its database, unless the row names another source.
+passing, and `signoff run signoff/hopeite-eco.toml --release` on the same
+database gave **SIGNOFF PASS** (31 checks, the lock of the
+specification's limits and of the released RTL and bench, and the record
+of figures among them). The pending list is empty. Every figure
+below comes from that run, or from `make eco-reports` and `make
+eco-handoff` on its database, unless the row names another source. The
+commits after 96dfa4d change tests and documents only: `make eco-function`
+compares its survivors with the four proved ones, and the run's records.
 
-The runs that led to it are recorded in runs/README.rst. The last two
-before it: the eighth run, the first release attempt, stopped in its ECO
-stage (runs/eighth-route.rst); after the ECO was mended, made to end on
-every mode at every sign-off corner, and the fill was mended at the cause
-of its Metal4 spacing markers (runs/fill-spacing.rst), a rehearsal of the
-back half on the eighth run's routed database passed every check but the
-record of figures (runs/rehearsal.rst). The release run repeated every
-stage of the eighth run and of the rehearsal exactly: its routed and
-final databases are bit for bit those of the rehearsal.
-
-## Release 1.1, in rehearsal
+## What changed against release 1.0
 
 Release 1.1 ends every result frame with a check byte: a CRC-8 (polynomial
 x^8 + x^2 + x + 1, initial value 0, no reflection, no final XOR) over bytes 0
 to 131, sent as byte 132, with bit 4 of byte 1 set to mark the longer frame
-(interface specification, Result frame). The ID register keeps 0x484F0001.
+(interface specification, Result frame, which also says how release 1.0's
+frame differs). The check register restarts at byte 0 of every frame and is
+cleared by either reset. The ID register keeps 0x484F0001.
 
-It is made as an ECO on the signed-off release 1.0 database. rtl/, tb/ and
-model/ stay at release 1.0; the patches in eco/ are applied to a copy
-(`make eco-src`, build/eco/src), and eco/design.json describes that copy.
-`make eco-crc` takes the release's final database and, in 11.1 minutes
-at 8 threads in the third rehearsal:
+The change is an ECO on the signed-off release 1.0 database; nothing before
+it was built again. rtl/, tb/ and model/ stay at release 1.0; the patches in
+eco/ are applied to a copy (`make eco-src`, build/eco/src), and
+eco/design.json describes that copy. `make eco-crc` takes release 1.0's
+final database and:
 
 - copies the fan-in cones of the changed and new registers (eco/registers.txt)
   from the patched synthesis into it, removes the gates left without loads,
@@ -58,15 +56,21 @@ at 8 threads in the third rehearsal:
 - checks the new wiring with the router's own checker and for antennas, and
   reads every mode at every sign-off corner.
 
-The method, its attempts and the faults of the first two rehearsals are in
-runs/eco-trial.rst, and the third rehearsal's record in
-runs/rehearsal-1.1.rst. `make signoff` now builds release 1.1 and signs it
-off with signoff/hopeite-eco.toml and every own check; `make signoff-1.0`
-signs off release 1.0 as before, and `make` still rebuilds its database
-exactly. The release run of 1.1, one `make signoff SIGNOFF_ARGS="-j 12
---record"` from a clean checkout in an empty build folder followed by
-`--release`, has not been made yet, so every figure in the table below is
-still release 1.0's.
+| ECO target | bar | release run | check |
+|---|---|---|---|
+| existing cells moved | none | 0 moved, 0 resized | `signoff` goals (cells_moved), frozen |
+| nets rerouted | only nets whose pins changed | 394 routed again (260 new), 4 patched on Metal1 where pins left, 158 removed with their dead drivers: 556 against the goal of 556; no trunk net among them | `signoff` goals (nets_rerouted); `make eco-check` |
+| cells added and removed | listed | 260 added (244 cone cells, 8 check flops, 4 fanout buffers, 4 inverters); 158 gates removed, plus 381 fillers under new cells | `signoff` frozen; `make eco-check` |
+| frozen layout | placement, ports, pins, pin order, outline, clock tree, Metal5, TopMetal1, TopMetal2 | 10 of 10 unchanged, with the 158 removed gates and 8 new sinks excepted | `signoff` frozen |
+| new clock sinks | leaf buffers within the fanout limit of 8 | 8 flops on 5 leaf nets with room; no leaf buffer added | `signoff` electrical, clocks |
+| ECO time | under 30 min at 8 threads | 10.3 min (logic, placement and scan 0.5, routing 5.4, splice 0.1, checks 2.5, final timing 1.8) | `make eco-check` |
+| result port to the pads | untouched | 24 nets from res_data to the pads unchanged; output hold +0.043 ns at fast (res_valid) | `make eco-check`, `make eco-reports` |
+
+The method, its attempts and the faults of the three rehearsals are in
+runs/eco-trial.rst and runs/rehearsal-1.1.rst. `make signoff` builds release
+1.1 and signs it off with every own check; `make signoff-1.0` signs off
+release 1.0 as before (runs/release-1.0.rst, commit 5787aa4), and `make`
+still rebuilds its database exactly.
 
 ## Targets and results
 
@@ -75,39 +79,38 @@ still release 1.0's.
 | sustained rate | one fiber per 10,240 core cycles | 10,190 at LANES 4 (release run); 10,190 at LANES 10 (`make fiber-cycles`) | `signoff` bench, run test=workload; `make fiber-cycles` |
 | transform engine | at most 9,700 cycles a fiber | 8,394 cycles (unit bench, not part of the release run) | tests/unit/run_fft.sh |
 | correlator lanes | 4 to 10, nearest 30,000 cells | LANES = 4 | runs/first-placement.rst |
-| cells | about 58,000 synthesized at LANES 4 (design plan, Sizing) | 57,764 synthesized (54,060 logic cells, 7,836 registers); 73,258 placed | `signoff` size, placement |
+| cells | about 58,000 synthesized at LANES 4 (design plan, Sizing) | 57,822 synthesized from the patched RTL (54,116 logic cells, 7,844 registers; release 1.0: 57,764); 73,360 placed | `signoff` size, placement |
 | die | at most 9,000,000 um2, width equal to height | 2,993.76 um square, 8,962,599 um2 | `signoff` goals |
-| utilization | 52% | 52.2% (cells 1.146 mm2 without fill, macros 1.538 mm2, core 5.144 mm2) | `make check-layout` |
-| setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | met: +0.016 ns at slow in operation, BIST and capture (the register file's read, u_spi/bus_addr[10] to u_regs/register_data[25]), +1.243 ns in shift; typical +3.535 ns (shift +4.220), fast +5.349 ns (shift +5.859); TNS 0 | `signoff` slack |
-| hold, every mode and corner | 0 ns | met: +0.122 ns slow, +0.076 ns typical, +0.031 ns fast in every mode (ref_din[203] into u_ref_3's A_DIN[11] at fast); the result port +0.043 ns fast (res_valid) | `signoff` slack; `make reports` |
+| utilization | 52% | 52.2% (cells 1.148 mm2 without fill, macros 1.538 mm2, core 5.144 mm2) | `make check-layout` |
+| setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | met: +0.016 ns at slow in operation, BIST and capture (the register file's read, u_spi/bus_addr[10] to u_regs/register_data[25]), +1.243 ns in shift; typical +3.514 ns (shift +4.220), fast +5.352 ns (shift +5.854); TNS 0 | `signoff` slack |
+| hold, every mode and corner | 0 ns | met: +0.122 ns slow, +0.076 ns typical, +0.032 ns fast in every mode (ref_din[203] into u_ref_3's A_DIN[11] at fast); the result port +0.043 ns fast (res_valid) | `signoff` slack; `make eco-reports` |
 | slew, load, fanout | Liberty's limits | met at every corner (37 of 37 items) | `signoff` electrical |
 | register clock-pin slew | 150 ps at typical | met (29 of 29 items) | `signoff` clocks |
-| clock-domain crossings | every crossing listed with its scheme | met (21 of 21 items, 2,130 crossings) | `signoff` crossings |
-| equivalence with the RTL | every register and macro input | met: equiv proves all 7,848 register next states, clocks, resets and 3,436 macro inputs of the final netlist equal to the synthesized one; rtl proves 8,289 of 8,386 register next states equal to the RTL, and the other 97 compare points rest on 64 random runs of 20,000 cycles with no difference (sign-off's note: not a full proof) | `signoff` rtl, equiv |
+| clock-domain crossings | every crossing listed with its scheme | met (21 of 21 items, 2,138 crossings) | `signoff` crossings |
+| equivalence with the RTL | every register and macro input | met: equiv proves all 7,856 register next states, 7,844 clocks and resets and 3,436 macro inputs of the final netlist equal to the patched synthesis; rtl proves 8,297 of 8,394 register next states equal to the patched RTL, and the other 97 compare points rest on 64 random runs of 20,000 cycles with no difference (sign-off's note: not a full proof) | `signoff` rtl, equiv |
 | routing, antennas | no violation, no open | clean | `signoff` routing, antenna |
 | DRC, LVS | clean | clean: DRC 3 of 3 items, no marker, density included (863 rules in the run's sign-off, the main deck's 591 at `--release`; the 1,032 bond-pad markers inside the kit's I/O cells are not counted); LVS 29 of 29 | `signoff` drc, lvs |
 | northeast keep-out | empty square, 1/8 of the core | no cell and no signal wire | `make check-layout` |
 | clock trunks | twice minimum width | all 456 trunk nets keep the rule, none dropped by the global router; no trunk piece under the width beyond a 2.4 um taper at pins | `make check-layout` |
-| memory clocks | each memory clocked no later than its capture registers | met at global route: every memory leads by at least 0.368 ns (u_tbuf_2); the reference banks u_ref_0 to 3 by 0.399, 0.695, 0.850 and 0.696 ns | build/flow/reports/5_1_grt_memory_clocks.txt |
-| scan chains | four, balanced | 4 x 1,959 flops; a 256-bit flush through each passes on the final netlist | `make check-layout scan-flush` |
+| memory clocks | each memory clocked no later than its capture registers | met at global route of release 1.0, whose clock tree the ECO left unchanged: every memory leads by at least 0.368 ns (u_tbuf_2); the reference banks u_ref_0 to 3 by 0.399, 0.695, 0.850 and 0.696 ns | build/flow/reports/5_1_grt_memory_clocks.txt |
+| scan chains | four, balanced | 4 x 1,961 flops (the eight check flops in chain 2); a 256-bit flush through each passes on the final netlist, from the ECO's chain lines | `make check-layout scan-flush` |
 | outputs after reset | never X or Z | none on the final netlist and the RTL | `make reset-x` |
-| pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout`, `make handoff` |
-| bench | every run passes | 17 of 17 on the RTL, 24 of 24 gate-level runs on the synthesized and final netlists | `signoff` bench, gatesim |
+| pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout`, `make eco-handoff` |
+| bench | every run passes | 17 of 17 on the patched RTL, each checking the check byte of every frame; 24 of 24 gate-level runs on the patched synthesis and the final netlist | `signoff` bench, gatesim |
 | mutants | 85% and 70% caught | 93.3% of all mutants and 80.0% of control mutants by the design's own bench, the figures that bind at a release (100% and 80.0% with the bistfail bench); the 4 control survivors change no read of their register (see Open items) | `signoff` mutants, `make mutant-proofs` |
-| coverage | 90% lines and branches | 98.1% lines, 96.5% branches by the design's own bench (98.6% and 97.2% with the bistfail bench) | `signoff` coverage |
-| IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.72% (103.9 mW); capture 1.45% (283.4 mW); BIST 1.02% (147.8 mW); shift 0.32% (61.4 mW) (VDD; VSS at most 1.18%) | `signoff` ir, `make capture-power bist-power shift-power`; `make reports` |
-| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar (850,602 items); worst 0.546 of it in operation, 0.542 in BIST, 0.166 in shift, 0.764 in capture (all Metal1) (`make reports`, each mode on its own); `make em` (operation and capture together) passes with the same worst | `make em` |
+| coverage | 90% lines and branches | 98.1% lines, 96.5% branches by the design's own bench (98.7% and 97.2% with the bistfail bench) | `signoff` coverage |
+| IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.72% (104.0 mW); capture 1.45% (281.1 mW); BIST 1.03% (147.8 mW); shift 0.32% (62.0 mW) (VDD; VSS at most 1.18%) | `signoff` ir, `make capture-power bist-power shift-power`; `make eco-reports` |
+| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar (851,217 items); worst 0.546 of it in operation, 0.542 in BIST, 0.167 in shift, 0.761 in capture (all Metal1) (`make eco-reports`, each mode on its own); `make em` (operation and capture together) passes with the same worst | `make em` |
 
 ## Open items and weaknesses
 
 The pending list is empty. For release 1.1:
 
-- **Release run**: the third rehearsal (runs/rehearsal-1.1.rst) is no
-  release. One `make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean
-  checkout in an empty build folder, started early in a session, then
-  `signoff run signoff/hopeite-eco.toml --release`, `make eco-handoff` and
-  `make eco-reports`, are still to come, and the README then moves to
-  release 1.1 with that run's figures.
+- **Views rebuilt by the hand-off**: `make eco-handoff` runs the views
+  stage again (2.2 min in the release checkout), because the stage's stamp
+  counts the RTL file list, which the hand-off target sets and `make
+  signoff`'s views step does not. The views come from the same database and
+  differ only in the SPEF files' date line (runs/release-1.1.rst).
 - **A frame right after reset** can't be sent by the chip: either reset
   empties the frame buffer, and the next frame needs a whole sweep. The
   chip bench starts that sweep as soon as the chip is armed and checks the
@@ -126,7 +129,7 @@ The pending list is empty. For release 1.1:
   the new logic (the draw is release 1.0's); the unit bench is what tests
   the check register.
 - **The scratch router** reports a few Metal2 spacing markers of its own
-  at held wires' ends (seven in the third rehearsal) that the router's check
+  at held wires' ends (seven in the third rehearsal and in the release run) that the router's check
   of the spliced database and sign-off do not find; the ECO judges its
   wiring by the check on the database.
 - The 0xF4 case on the chip is a frame the bench builds with BASE_SEG chosen
@@ -134,8 +137,8 @@ The pending list is empty. For release 1.1:
   through the chip and is covered by the bench's self-test and the unit
   bench.
 
-These items stand outside release 1.0, or are weaknesses that the release
-run shows:
+These items stand from release 1.0, and release 1.1's run shows them
+unchanged:
 
 - **Setup margin**: setup at slow is met by 0.016 ns, on the register
   file's read (u_spi/bus_addr[10] to u_regs/register_data[25]; the next
@@ -148,7 +151,7 @@ run shows:
   them), besides the nets that it changed; holding the trunks as special
   nets crashed the router. The stage took 59.0 minutes in the release
   run. Release 1.1's ECO holds every other net, the trunks included, and
-  routes only the changed nets, in 11.1 minutes (runs/eco-trial.rst); the
+  routes only the changed nets, in 10.3 minutes (runs/release-1.1.rst); the
   timing ECO of release 1.0 is unchanged.
 - **Memory clock lead**: the tree clocks every memory 0.55 ns ahead of
   its capture registers, one figure for all twelve. At global route that
@@ -240,7 +243,8 @@ and the ECO check's rejection test (`make test-eco-check`).
 The flow runs every stage at 8 threads, a count fixed in the Makefile, so
 that each target reaches a stage with the same command and reuses its
 database: `make handoff`, `make reports` and the picture targets after
-`make signoff` rebuild nothing. The placer and router repeat their results
+`make signoff-1.0` rebuild nothing (`make eco-handoff` after `make signoff`
+runs the views stage again; see Open items). The placer and router repeat their results
 only at one thread count.
 
 `make signoff-1.0` builds the chip to GDS (`make finish`) and its hand-off views
@@ -253,19 +257,20 @@ on the ECO's database with `make eco-check`; `make eco-handoff` and `make
 eco-reports` follow it. A release run is
 `make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout in an
 empty build folder, followed on the same database by
-`signoff run signoff/hopeite.toml --release --out build/signoff/release`,
-which applies the release bars (the design's own bench alone for coverage
+`signoff run signoff/hopeite-eco.toml --release --out build/signoff/release-1.1`
+(for release 1.0, `signoff/hopeite.toml` after `make signoff-1.0`), which applies the release bars (the design's own bench alone for coverage
 and mutants, the kit's main rules without the extra ones, nothing
 pending). After it:
 
-- `make handoff` collects the hand-off folder (build/flow/handoff): the
+- `make eco-handoff` (release 1.1, into build/eco/flow/handoff) and `make
+  handoff` (release 1.0, build/flow/handoff) collect the hand-off folder: the
   GDS that sign-off read, the LVS netlist, the netlists with and without
   supply pins, the abstract LEF, Liberty and SPEF at the slow, typical and
   fast corners, the SDC of each mode, the pad order read from the final
   database with its check against the plan, and a generated manifest;
-- `make reports` writes the timing of each mode at each corner with the
-  port budgets, the IR drop of each rail in each mode and the EM check of
-  each mode on its own (build/reports).
+- `make eco-reports` (build/eco/reports) and `make reports` (build/reports)
+  write the timing of each mode at each corner with the port budgets, the IR
+  drop of each rail in each mode and the EM check of each mode on its own.
 
 Other targets: `make unit` runs the unit benches of tests/unit against the
 reference model, `make model` the model's own checks, `make fiber-cycles`
@@ -322,11 +327,12 @@ fail once on a bad input:
   pins, the cells that left are the ECO's list, the nets from res_data to
   the pads are untouched, and the ECO stage took under 30 minutes; the
   [frozen] block of signoff/hopeite-eco.toml agrees with the ECO's lists
-  (flow/scripts/eco_frozen.py writes it). `make test-eco-check` plants six
+  (flow/scripts/eco_frozen.py writes it). `make test-eco-check` plants seven
   faults in a small pair of layouts.
 - The ECO stage checks its own wiring with the router's design-rule checker
   (flow/scripts/eco_drc.py); on the first rehearsal's database it found the
-  same 24 markers as sign-off's routing check, and none on the third's.
+  same 24 markers as sign-off's routing check, and none on a net that the
+  ECO routed or patched in the third rehearsal and the release run.
   It runs on a whole database, so it has no test in CI.
 - `sh tests/unit/run_crc.sh`: the patched result port alone, with frames
   whose check byte is 0xF4, resets at ten byte positions, and frames that
