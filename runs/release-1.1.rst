@@ -3,36 +3,35 @@ Release run: release 1.1, at commit 96dfa4d
 
 The release run started from a clean clone of commit 96dfa4d in an empty
 build folder, as ``make signoff SIGNOFF_ARGS="-j 12 --record"``, within
-the first minute of a session. No stage was run by hand and no ``-o`` was given. Beside
-it ran one CI run of a later commit (8272ee9, which adds a test script and
-changes no stage of the flow), niced, in its first 14 minutes, during
-placement and global route. The run began at 22:01 UTC on 25 December and
+the first minute of a session. No stage was run by hand and no ``-o`` was
+given. Beside it ran one CI run of a later commit (8272ee9, which adds a
+test script and changes no stage of the flow), niced, in the run's first
+14 minutes, during placement, the tree and global route. The run began at 22:01 UTC on 25 December and
 sign-off's verdict came at 01:31 UTC on 26 December; ``make em`` ended the
 run at 01:32 UTC, 3 h 31 min after it began. The make ended without an
 error (its log has no error line, and ``make em`` was its last step).
 
 Stage times at 8 threads:
 
-===================================== ============
-stage                                 time (min)
-===================================== ============
-release 1.0: synthesis                0.9
-floorplan, placement                  0.1, 1.9
-tree                                  1.4
-global route                          6.8
-detailed route                        24.2
-timing ECO                            59.3
-the timing reports after placement,   0.9, 0.9,
-tree, global route and ECO            1.3, 4.9
-finish (GDS)                          7.4
-release 1.1: patched synthesis        0.8
-frame check ECO (``make eco-crc``)    10.3
-finish (GDS)                          7.0
-views                                 2.1
-sign-off and the own checks           80 (00:11 to 01:31 UTC;
-                                      DRC 4,798 s, LVS 2,149 s)
-``make em``                           0.7
-===================================== ============
+========================================= ==============================
+stage                                     time (min)
+========================================= ==============================
+release 1.0: synthesis                    0.9
+floorplan, placement                      0.1, 1.9
+tree                                      1.4
+global route                              6.8
+detailed route                            24.2
+timing ECO                                59.3
+timing reports: placement, tree, groute   0.9, 0.9, 1.3
+timing report after the timing ECO        4.9
+finish (GDS)                              7.4
+release 1.1: patched synthesis            0.8
+frame check ECO (``make eco-crc``)        10.3
+finish (GDS)                              7.0
+views                                     2.1
+sign-off and the own checks               80 (00:11 to 01:31 UTC)
+``make em``                               0.7
+========================================= ==============================
 
 Release 1.0 rebuilt exactly
 ---------------------------
@@ -51,18 +50,16 @@ is byte for byte the same.
 The ECO
 -------
 
-=================================== ==========
-step                                time (min)
-=================================== ==========
-logic, placement and scan           0.5
-routing (scratch session, 20        5.4
-router passes)
-splice into the patched database    0.1
-router's check and antenna check    2.5
-final check, every mode at every    1.8
-sign-off corner
-**total**                           **10.3** (target 30)
-=================================== ==========
+============================================= ======================
+step                                          time (min)
+============================================= ======================
+logic, placement and scan                     0.5
+routing (scratch session, 20 router passes)   5.4
+splice into the patched database              0.1
+router's check and antenna check              2.5
+final check, every mode at every corner       1.8
+**total**                                     **10.3** (target 30)
+============================================= ======================
 
 ============================================ ==============================
 item                                         figure
