@@ -258,6 +258,10 @@ ci:
 	$(MAKE) --no-print-directory eco-function
 	sh tests/unit/run_crc.sh
 	python3 tests/eco_check_rejects.py
+	$(MAKE) --no-print-directory stage-digests
+	$(MAKE) --no-print-directory b-place
+	signoff run signoff/hopeite-b.toml --early $(B_FLOW)/3_place.odb
+	$(MAKE) --no-print-directory b-check-floorplan b-test-check-floorplan
 
 # any script in the flow's environment: make tcl SCRIPT=file.tcl
 tcl:
@@ -294,6 +298,8 @@ fiber-cycles:
 # database (flow/eco.mk)
 include flow/eco.mk
 include flow/eco-function.mk
+include flow/b.mk
+include flow/digests.mk
 
 include flow/handoff.mk
 include flow/reports.mk

@@ -57,7 +57,7 @@ ECO_CHECK_VARS = FLOW_DIR=$(ECO_FLOW) FINAL_DEPS= GRT_LOG=$(ECO_FLOW)/logs/grt.l
   POWER_OUT=$(ECO_DIR)/power LAYOUT_PICTURE=runs/layout-1.1.png
 
 # release 1.1: the ECO's sign-off with every own check beside it
-signoff: eco-finish eco-views
+signoff-1.1: eco-finish eco-views
 	@cat $(RELEASE_FLOW)/logs/5_1_grt.log $(ECO_FLOW)/logs/5_3_eco.log > $(ECO_FLOW)/logs/grt.log
 	@status=0; \
 	signoff run signoff/hopeite-eco.toml $(SIGNOFF_ARGS) > $(ECO_FLOW)/logs/signoff.log 2>&1 & main=$$!; \

@@ -192,11 +192,90 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 rule macro_overlap [expr {[llength $overlaps] == 0}] "[llength $overlaps] overlapping pairs $overlaps"
 
+# Macros where the committed table (MACRO_TABLE) has them: instance, x and
+# y in um, DEF orientation, under the line of the command that wrote it
+if {[info exists ::env(MACRO_TABLE)]} {
+  set problems {}
+  set table {}
+  if {[catch {open $::env(MACRO_TABLE)} handle]} {
+    lappend problems "cannot read $::env(MACRO_TABLE)"
+  } else {
+    set lines [lsearch -all -inline -not [split [string trimright [read $handle] "\n"] "\n"] "#*"]
+    close $handle
+    if {[lindex $lines 0] ne "instance\tx\ty\torient"} {
+      lappend problems "header is '[lindex $lines 0]'"
+    }
+    foreach line [lrange $lines 1 end] {
+      set fields [split $line "\t"]
+      if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 1]] || ![string is double -strict [lindex $fields 2]]
+          || [lindex $fields 3] ni {N S E W FN FS FE FW}} {
+        lappend problems "unparsed line '$line'"
+      } else {
+        dict set table [lindex $fields 0] [lrange $fields 1 end]
+      }
+    }
+  }
+  set def_orient {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+  foreach inst $macros {
+    set name [$inst getName]
+    if {![dict exists $table $name]} {
+      lappend problems "$name not in the table"
+      continue
+    }
+    lassign [dict get $table $name] x y orient
+    lassign [$inst getLocation] inst_x inst_y
+    if {$inst_x != round($x * $dbu) || $inst_y != round($y * $dbu) || [$inst getOrient] ne [dict get $def_orient $orient]} {
+      lappend problems [format "%s at (%.3f, %.3f) %s, table (%s, %s) %s" $name [expr {$inst_x / double($dbu)}] \
+        [expr {$inst_y / double($dbu)}] [$inst getOrient] $x $y $orient]
+    }
+  }
+  dict for {name -} $table {
+    if {$name ni [lmap inst $macros {$inst getName}]} {
+      lappend problems "$name not a macro of the database"
+    }
+  }
+  rule macro_table [expr {[llength $problems] == 0 && [dict size $table] > 0}] \
+    "[dict size $table] macros in $::env(MACRO_TABLE), [llength $problems] differ [lrange $problems 0 2]"
+}
+
+# Spare map (SPARE_MAP), from release 1.2 on: instance, cell, group, x, y
+# in um, tab-separated under a header line. A map that cannot be read
+# leaves every spare counted as a scan flop, so the chains fail as well.
+set spare_map {}
+set map_problems {}
+if {[info exists ::env(SPARE_MAP)]} {
+  if {[catch {open $::env(SPARE_MAP)} handle]} {
+    lappend map_problems "cannot read $::env(SPARE_MAP)"
+  } else {
+    set lines [split [string trimright [read $handle] "\n"] "\n"]
+    close $handle
+    if {[lindex $lines 0] ne "instance\tcell\tgroup\tx\ty"} {
+      lappend map_problems "header is '[lindex $lines 0]'"
+    }
+    set number 1
+    foreach line [lrange $lines 1 end] {
+      incr number
+      set fields [split $line "\t"]
+      if {[llength $fields] != 5 || ![string is integer -strict [lindex $fields 2]]
+          || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
+        lappend map_problems "line $number unparsed: '$line'"
+      } elseif {[dict exists $spare_map [lindex $fields 0]]} {
+        lappend map_problems "line $number repeats [lindex $fields 0]"
+      } else {
+        dict set spare_map [lindex $fields 0] [lrange $fields 1 end]
+      }
+    }
+    if {[dict size $spare_map] == 0} {
+      lappend map_problems "no spares in $::env(SPARE_MAP)"
+    }
+  }
+}
+
 # Scan chains: four, from scan_in[i] to scan_out[i], balanced, covering
-# every scan flop
+# every scan flop but the mapped spares
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![dict exists $spare_map [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -248,6 +327,7 @@ proc clock_inversions {iterm} {
 }
 
 set lengths {}
+set chained {}
 set chain_problems {}
 set falling_flops 0
 set edge_problems {}
@@ -272,6 +352,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     if {$ended || $next eq "NULL"} {
       break
     }
+    lappend chained [$flop getName]
     if {[clock_inversions [$flop findITerm CLK]] % 2} {
       incr falling_flops
       if {$rising_seen ne ""} {
@@ -297,6 +378,240 @@ rule scan_chains [expr {[llength $chain_problems] == 0 && $total == $scan_flops 
 # rising-edge flop directly ahead of one loses its value at the first shift edge
 rule scan_edges [expr {[llength $edge_problems] == 0}] \
   "$falling_flops falling-edge scan flops, [llength $edge_problems] behind a rising-edge one [join [lrange $edge_problems 0 2] {; }]"
+
+# Rows as {y x1 x2}, less their stretches under hard placement blockages
+# unless all is set: the sites that can take a cell
+proc row_spans {{all 0}} {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {!$all && ![$blockage isSoft] && [$blockage getInstance] eq "NULL" && [$blockage getMaxDensity] == 0} {
+      lappend blockages [$blockage getBBox]
+    }
+  }
+  set spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free [list [list [$box xMin] [$box xMax]]]
+    foreach blocked $blockages {
+      if {[$blocked yMax] <= [$box yMin] || [$blocked yMin] >= [$box yMax]} {
+        continue
+      }
+      set cut {}
+      foreach span $free {
+        lassign $span x1 x2
+        if {[$blocked xMax] <= $x1 || [$blocked xMin] >= $x2} {
+          lappend cut $span
+          continue
+        }
+        if {[$blocked xMin] > $x1} {
+          lappend cut [list $x1 [$blocked xMin]]
+        }
+        if {[$blocked xMax] < $x2} {
+          lappend cut [list [$blocked xMax] $x2]
+        }
+      }
+      set free $cut
+    }
+    foreach span $free {
+      lappend spans [list [expr {([$box yMin] + [$box yMax]) / 2}] {*}$span]
+    }
+  }
+  return $spans
+}
+
+# Site centre farthest from every point by x + y, as {distance x y}. Along a
+# span the distance is the lower envelope of V shapes of slope one, so it
+# peaks at a span end or where a falling side meets a rising one.
+proc farthest_site {spans points half_site} {
+  set points [lsort -integer -index 0 $points]
+  set count [llength $points]
+  set worst [list -1 0 0]
+  foreach span $spans {
+    lassign $span y x1 x2
+    set x1 [expr {$x1 + $half_site}]
+    set x2 [expr {$x2 - $half_site}]
+    set left {}
+    set best Inf
+    foreach point $points {
+      set best [expr {min($best, abs($y - [lindex $point 1]) - [lindex $point 0])}]
+      lappend left $best
+    }
+    set right {}
+    set best Inf
+    foreach point [lreverse $points] {
+      set best [expr {min($best, abs($y - [lindex $point 1]) + [lindex $point 0])}]
+      lappend right $best
+    }
+    set right [lreverse $right]
+    for {set k -1} {$k < $count} {incr k} {
+      set low [expr {$k < 0 ? $x1 : max($x1, [lindex $points $k 0])}]
+      set high [expr {$k + 1 < $count ? min($x2, [lindex $points [expr {$k + 1}] 0]) : $x2}]
+      if {$low > $high} {
+        continue
+      }
+      set a [expr {$k < 0 ? Inf : [lindex $left $k]}]
+      set b [expr {$k + 1 < $count ? [lindex $right [expr {$k + 1}]] : Inf}]
+      set x [expr {$a == Inf ? $low : $b == Inf ? $high : min($high, max($low, ($b - $a) / 2.0))}]
+      set distance [expr {min($x + $a, $b - $x)}]
+      if {$distance > [lindex $worst 0]} {
+        set worst [list $distance $x $y]
+      }
+    }
+  }
+  return $worst
+}
+
+# A rule line names three items at most; the full list follows it
+proc listed_rule {name problems summary} {
+  rule $name [expr {[llength $problems] == 0}] "$summary [lrange $problems 0 2]"
+  if {[llength $problems] > 3} {
+    puts "list $name [join $problems {; }]"
+  }
+}
+
+# Spares (SPARE_MAP)
+if {[info exists ::env(SPARE_MAP)]} {
+  # map against the database
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![dict exists $spare_map [$inst getName]]} {
+      lappend map_problems "[$inst getName] not in the map"
+    }
+  }
+  dict for {name fields} $spare_map {
+    lassign $fields cell group x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend map_problems "$name not in the database"
+      continue
+    }
+    if {![string match spare_* $name]} {
+      lappend map_problems "$name lacks the spare_ prefix"
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      lappend map_problems "$name is [[$inst getMaster] getName], mapped as $cell"
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if {$inst_x != round($x * $dbu) || $inst_y != round($y * $dbu)} {
+      lappend map_problems [format "%s at (%.3f, %.3f), mapped at (%.3f, %.3f)" $name \
+        [expr {$inst_x / double($dbu)}] [expr {$inst_y / double($dbu)}] $x $y]
+    }
+    dict lappend groups $group $inst
+  }
+  listed_rule spare_map $map_problems "[dict size $spare_map] mapped spares in [dict size $groups] groups;"
+
+  # the mix of each group
+  set mix {nand2 2 nor2 2 inv 2 mux2 1 xor2 1 buf 1 sdfrbpq 1}
+  set problems {}
+  dict for {group members} $groups {
+    set counts {}
+    foreach inst $members {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(nand2|nor2|inv|mux2|xor2|buf|sdfrbpq)_[12]$} $master -> kind]} {
+        dict incr counts $kind
+      } elseif {![regexp {^sg13g2_tie(lo|hi)$} $master]} {
+        lappend problems "group $group: [$inst getName] is $master"
+      }
+    }
+    dict for {kind needed} $mix {
+      set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      if {$found < $needed} {
+        lappend problems "group $group: $found $kind of $needed"
+      }
+    }
+  }
+  listed_rule spare_groups $problems "each group at least [join [lmap {kind needed} $mix {string cat $needed " " $kind}] {, }], drive 1 or 2;"
+
+  # Every input on a tie cell of its own group, at most eight pins a tie
+  # cell; outputs open; no spare on a chain; fixed, and held but for the
+  # flops, which the tree builder refuses to meet held
+  set tie_problems {}
+  set output_problems {}
+  set hold_problems {}
+  set flop_pins 0
+  dict for {group members} $groups {
+    foreach inst $members {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+        lappend hold_problems "$name [$inst getPlacementStatus]"
+      }
+      if {[[$inst getMaster] isSequential] == [$inst isDoNotTouch]} {
+        lappend hold_problems "$name [expr {[$inst isDoNotTouch] ? "held" : "not held"}]"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match sg13g2_tie* $master] && [$iterm isOutputSignal]} {
+          # antenna diodes that routing adds are no loads
+          set loads {}
+          foreach load [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+            if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+              lappend loads $load
+            }
+          }
+          if {[llength $loads] > 8} {
+            lappend tie_problems "$name drives [llength $loads] pins"
+          }
+          foreach load $loads {
+            set load_name [[$load getInst] getName]
+            if {![dict exists $spare_map $load_name] || [lindex [dict get $spare_map $load_name] 1] ne $group} {
+              lappend tie_problems "$name drives $load_name/[[$load getMTerm] getName] outside group $group"
+            }
+          }
+          if {$net ne "NULL" && ![$net isDoNotTouch]} {
+            lappend hold_problems "net [$net getName] not held"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+          lappend output_problems "$name/$pin on [$net getName]"
+        } elseif {[$iterm isInputSignal]} {
+          set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+          set source [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+          if {![regexp {^sg13g2_tie} [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]]
+              || ![dict exists $spare_map $source] || [lindex [dict get $spare_map $source] 1] ne $group} {
+            lappend tie_problems "$name/$pin not on a tie cell of group $group"
+          } elseif {$pin in {CLK D SCD SCE}} {
+            incr flop_pins
+          }
+        }
+      }
+    }
+  }
+  listed_rule spare_ties $tie_problems "$flop_pins flop CLK, D, SCD and SCE pins and every other spare input on the group's tie cells;"
+  listed_rule spare_outputs $output_problems "spare outputs open;"
+  listed_rule spare_hold $hold_problems "spares FIRM or fixed, held (dont_touch) with their tie nets but for the flops;"
+  set problems [lmap name $chained {expr {[dict exists $spare_map $name] ? "$name on a chain" : [continue]}}]
+  listed_rule spare_chains $problems "spares on the scan chains: [llength $problems];"
+
+  # Reach: every free row site within 200 um (x + y) of a group's centroid,
+  # the mean of its cells' centres. Sites under a hard blockage take no
+  # cell and so need no spare; the farthest of all sites is shown beside.
+  set centres {}
+  set spare_area 0.0
+  dict for {group members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set spare_area [expr {$spare_area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    }
+    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign [farthest_site [row_spans] $centres [expr {$site_width / 2}]] reach reach_x reach_y
+  set reach [expr {$reach / $dbu}]
+  lassign [farthest_site [row_spans 1] $centres [expr {$site_width / 2}]] blocked blocked_x blocked_y
+  rule spare_reach [expr {[llength $centres] > 0 && $reach <= 200.0}] \
+    [format "farthest free row site %.1f um (x + y) from a group centroid, at (%.1f, %.1f); 200 um allowed; blocked sites included %.1f um, at (%.1f, %.1f)" \
+      $reach [expr {$reach_x / $dbu}] [expr {$reach_y / $dbu}] \
+      [expr {$blocked / $dbu}] [expr {$blocked_x / $dbu}] [expr {$blocked_y / $dbu}]]
+  rule spare_area [expr {[dict size $spare_map] > 0}] \
+    [format "%d groups, %d cells, %.0f um2, %.2f%% of the other standard cells" [dict size $groups] [dict size $spare_map] \
+      [expr {$spare_area / $dbu / $dbu}] [expr {100 * $spare_area / ($cell_area - $spare_area)}]]
+}
 
 # Routing layers: signals end at Metal5
 set top_level [[$tech findLayer Metal5] getRoutingLevel]

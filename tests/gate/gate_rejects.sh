@@ -1,17 +1,22 @@
 #!/usr/bin/env bash
 # The gate checks must reject netlists with planted faults, and the scan flush
-# spoilt scan-chain descriptions: gate_rejects.sh NETLIST
+# spoilt scan-chain descriptions: gate_rejects.sh NETLIST [SPARE_MAP]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 netlist=${1:-build/flow/6_final.v}
+spare_map=${2:-}
 work=${GATE_OUT:-build/gate}/rejects
 mkdir -p "$work"
 status=0
+spare_args=()
+if [ -n "$spare_map" ]; then
+  spare_args=(--spare-map "$spare_map")
+fi
 
 # description of the good netlist, from which the spoilt ones are made
 description=$work/scan_chains.tsv
-if ! python3 tests/gate/scan_chains.py "$netlist" --write "$description" > "$work/scan_chains.log" 2>&1; then
+if ! python3 tests/gate/scan_chains.py "$netlist" "${spare_args[@]}" --write "$description" > "$work/scan_chains.log" 2>&1; then
   tail -n 8 "$work/scan_chains.log"
   echo "no scan-chain description of $netlist"
   exit 1
@@ -45,7 +50,7 @@ expect() {
   fi
   local inputs=("$bad")
   if [ "$check" = scan_flush ]; then
-    inputs+=("$description")
+    inputs=("${spare_args[@]}" "$bad" "$description")
   fi
   GATE_OUT=$work/$fault bash tests/gate/$check.sh "${inputs[@]}" > "$work/$fault.log" 2>&1
   judge $? "$fault" "$check" "$pattern"
@@ -63,7 +68,7 @@ spoil() {
     status=1
     return
   fi
-  GATE_OUT=$work/$fault bash tests/gate/scan_flush.sh "$netlist" "$bad" > "$work/$fault.log" 2>&1
+  GATE_OUT=$work/$fault bash tests/gate/scan_flush.sh "${spare_args[@]}" "$netlist" "$bad" > "$work/$fault.log" 2>&1
   judge $? "$fault" scan_flush "$pattern"
 }
 
@@ -78,6 +83,13 @@ expect scan_flush tie-sce "^chain 2: .* [1-9][0-9]* mismatches" --chain 2 --posi
 spoil swap-flops "chain 1 position 700: description "
 spoil short-line "flop has 9 fields, not 10"
 spoil missing "no scan-chain description"
+
+# With a spare map, a mapped spare flop stitched into chain 3, and an
+# unmapped scan flop on no chain
+if [ -n "$spare_map" ]; then
+  expect scan_flush spliced "is on a scan chain" --chain 3 --position 300 --spare-map "$spare_map"
+  expect scan_flush unmapped "scan flops are on no chain"
+fi
 
 # irq loses its register's D input, and sw_en its register's reset.
 expect reset_x float-d "after release: .*irq x" --port irq

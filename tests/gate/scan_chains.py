@@ -8,7 +8,7 @@ import re
 import sys
 from collections import Counter
 
-from netlist import Netlist
+from netlist import OUTPUT_PINS, Netlist
 
 CHAINS = 4
 FORMAT = ("hopeite-scan-chains", "1")
@@ -48,6 +48,69 @@ NUMBERS = {
 
 def plain(name):
     return name[1:] if name.startswith("\\") else name
+
+
+def read_spare_map(path):
+    """Mapped spares as {instance: (cell, group)}, and the lines that do not
+    parse. The map is tab-separated: instance, cell, group, x, y (um)."""
+    spares = {}
+    errors = []
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        return spares, [f"cannot read {path}: {error.strerror}"]
+    if not lines or lines[0] != "instance\tcell\tgroup\tx\ty":
+        errors.append(f"{path}: header is {lines[0] if lines else 'missing'!r}")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != 5:
+                raise ValueError
+            int(fields[2])
+            float(fields[3])
+            float(fields[4])
+        except ValueError:
+            errors.append(f"{path} line {number} does not parse: {line!r}")
+            continue
+        if fields[0] in spares:
+            errors.append(f"{path} line {number} repeats {fields[0]}")
+        spares[fields[0]] = (fields[1], fields[2])
+    if not spares and not errors:
+        errors.append(f"{path} maps no spares")
+    return spares, errors
+
+
+def check_spares(design, spares, on_chain):
+    """Problems of the mapped spares: every spare_ instance mapped and every
+    mapped one present as its cell, every input on a tie cell of its group,
+    outputs open, none on a chain."""
+    problems = []
+    for name, cell in design.cells.items():
+        if plain(name).startswith("spare_") and plain(name) not in spares:
+            problems.append(f"{plain(name)} is not in the spare map")
+    present = {plain(name): name for name in design.cells}
+    for spare, (cell, group) in sorted(spares.items()):
+        name = present.get(spare)
+        if name is None:
+            problems.append(f"mapped spare {spare} is not in the netlist")
+            continue
+        if design.cells[name] != cell:
+            problems.append(f"{spare} is {design.cells[name]}, mapped as {cell}")
+        if name in on_chain:
+            problems.append(f"spare {spare} is on a scan chain")
+        if cell.startswith("sg13g2_tie"):
+            continue
+        for pin, net in design.pins[name].items():
+            if pin in OUTPUT_PINS:
+                if net:
+                    problems.append(f"spare {spare} drives {net} from {pin}")
+                continue
+            driver = design.driver(net)
+            tie = plain(driver[0]) if driver else None
+            if tie not in spares or not spares[tie][0].startswith("sg13g2_tie") or spares[tie][1] != group:
+                problems.append(f"spare {spare} has {pin} on {net or 'no net'}, not on a tie cell of group {group}")
+    return problems
 
 
 def test_period(path):
@@ -218,10 +281,16 @@ parser.add_argument("--write", help="scan-chain description to write from the ne
 parser.add_argument("--compare", help="scan-chain description that must agree with the netlist")
 parser.add_argument("--plusargs", help="file to receive the bench's arguments")
 parser.add_argument("--sdc-dir", default="flow/sdc")
+parser.add_argument("--spare-map", help="spare-cell map whose spares stay off the chains and out of the count")
 args = parser.parse_args()
 
 design = Netlist(args.netlist)
-scan_flops = [name for name in design.cells if "SCD" in design.pins[name]]
+spares = {}
+if args.spare_map:
+    spares, errors = read_spare_map(args.spare_map)
+    if errors:
+        sys.exit("\n".join(f"scan_chains: {error}" for error in errors[:10]))
+scan_flops = [name for name in design.cells if "SCD" in design.pins[name] and plain(name) not in spares]
 if not scan_flops:
     sys.exit("scan_chains: no scan flops in the netlist")
 
@@ -239,7 +308,10 @@ for number in range(CHAINS):
 lengths = [len(chain.flops) for chain in chains]
 
 # Every scan flop sits on one chain, and the chains are balanced as the
-# stitching splits them.
+# stitching splits them. Spares are counted apart.
+if spares:
+    problems += check_spares(design, spares, on_chain)
+    on_chain = {name for name in on_chain if plain(name) not in spares}
 if len(on_chain) != len(scan_flops):
     problems.append(f"{len(scan_flops) - len(on_chain)} of {len(scan_flops)} scan flops are on no chain")
 if max(lengths) - min(lengths) > 1:
@@ -254,6 +326,10 @@ if args.place_log:
         if chain < CHAINS and count != lengths[chain]:
             problems.append(f"chain {chain}: {lengths[chain]} flops traced, {count} in {args.place_log}")
 print(f"scan flops: {len(scan_flops)}")
+if spares:
+    spare_flops = sum(1 for cell, _ in spares.values() if "sdf" in cell)
+    print(f"spares: {len(spares)} mapped in {len(set(group for _, group in spares.values()))} groups, "
+          f"{spare_flops} scan flops among them, left out of the count")
 
 # description of the netlist
 bench = {f"length{number}": len(chain.flops) for number, chain in enumerate(chains)}

@@ -1,8 +1,15 @@
 #!/usr/bin/env bash
-# Scan shift flush on a chip netlist: scan_flush.sh NETLIST DESCRIPTION [PLACE_LOG]
+# Scan shift flush on a chip netlist:
+# scan_flush.sh [--spare-map MAP] NETLIST DESCRIPTION [PLACE_LOG]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
+# the spares of the map stay off the chains and out of the flop count
+spare_map=
+if [ "${1:-}" = --spare-map ]; then
+  spare_map=${2:?spare map}
+  shift 2
+fi
 netlist=${1:-build/flow/6_final.v}
 description=${2:-build/flow/reports/scan_chains.tsv}
 place_log=${3:-}
@@ -25,6 +32,9 @@ fi
 trace_args=(--compare "$description" --plusargs "$work/chains.args")
 if [ -n "$place_log" ]; then
   trace_args+=(--place-log "$place_log")
+fi
+if [ -n "$spare_map" ]; then
+  trace_args+=(--spare-map "$spare_map")
 fi
 if ! python3 tests/gate/scan_chains.py "$netlist" "${trace_args[@]}" | tee "$work/chains.log"; then
   echo "SCAN FLUSH FAIL: the chains do not trace or do not match $description"
