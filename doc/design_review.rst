@@ -107,6 +107,40 @@ DR-20 hold delay put ahead of feed_data leaves the   minor    no such delay; the
       is timed from res_data on res_clk                                                                                at both corners
 ===== ============================================== ======== ======================================================== ==========================================
 
+Release 1.2 review
+------------------
+
+The release 1.2 plan (a base-layer revision with spare cells, shared tie
+cells, a clock lead for each memory and setup margin) was read in one round
+against the requirements, the release 1.1 records and the flow's stage
+scripts.
+
+===== ============================================== ======== ======================================================== ==========================================
+id    failing case                                   severity fix                                                      covered by
+===== ============================================== ======== ======================================================== ==========================================
+DR-21 a spare flop made before stitching joins a     serious  spares are made after stitching, named spare_*, and      make b-check-floorplan and b-check-layout
+      chain with its clock tied; one made after               written to a spare map; the scan checks leave out        (spare rules); make b-scan-chains and
+      leaves about 90 scan flops on no chain, and             exactly the mapped spares and confirm each spare flop is b-scan-flush with the map;
+      every scan check compares chain length with             tied and on no chain                                     tests/check_spares_rejects.sh plants a
+      the count of scan flops                                                                                          stitched spare and an unmapped flop
+DR-22 the tree builder ignores pin latency and the   serious  each memory gate gets a branch of its own, hung one      make b-leads on the final database (fails
+      gate placement missed its single target by up           level above its planned lead, and is trimmed with buffer beyond 0.2 ns); sign-off's slack on the
+      to 0.354 ns, so a 0.2 ns tolerance fails                stages after global route; the lead is measured at slow  memory paths
+                                                              and fast on the final extracted database
+DR-23 taking the leads to what the read needs puts   serious  the window's lower bound counts hold at the inputs,      hold at fast on memory inputs; hold cells
+      about 8,400 um2 of delay cells on 514 memory            allowing no more short inputs than release 1.1 had delay by memory against flow/b/memory_holds.tsv;
+      inputs and breaks the 1.12 mm2 budget                   cells on; area by kind at the tree stage and on the      area by kind at the tree stage and make
+                                                              final database                                           b-area
+DR-24 the held-wire method routes a timing ECO of    serious  repair reaches its margin at global route; the ECO puts  the timing ECO's log (markers, nets, time
+      four passes in over 30 minutes, and fails on            new and resized cells only on filler sites free of       by step); eco_place.py fails on a trunk
+      arbitrary filler sites (194 Metal2 shorts)              Metal2, routes setup and hold fixes in one round, and    net among the changed nets
+                                                              checks routing and antennas once at the end
+DR-25 editing the shared stage scripts reruns        serious  release 1.2 has its own stage rules (flow/b.mk) and      make stage-digests in CI against the
+      release 1.0 and 1.1 with new code, and the 1.0          scripts (flow/scripts/b); the 1.0 and 1.1 stage inputs   release 1.1 run's table
+      database loses the md5 sums that 1.1 starts             stay as released
+      from
+===== ============================================== ======== ======================================================== ==========================================
+
 Status of the covering tests
 ----------------------------
 

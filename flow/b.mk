@@ -38,10 +38,12 @@ b-cts: b-place
 
 b-groute: b-cts
 	@$(B_STAGE) groute --log $(B_FLOW)/logs/5_1_grt.log \
-	  --inputs $(B_FLOW)/4_cts.odb $(B_FLOW)/4_cts_leads.tsv $(SETUP) $(B_SCRIPTS)/route.tcl $(B_SCRIPTS)/leads.tcl \
-	    $(B_SCRIPTS)/trunks.tcl $(B_SCRIPTS)/area.tcl flow/scripts/memory_clocks.tcl $(SDC_FILES) \
+	  --inputs $(B_FLOW)/4_cts.odb $(B_FLOW)/4_cts_leads.tsv $(SETUP) $(B_SCRIPTS)/route.tcl $(B_SCRIPTS)/ports.tcl \
+	    $(B_SCRIPTS)/route_final.tcl $(B_SCRIPTS)/leads.tcl $(B_SCRIPTS)/trunks.tcl $(B_SCRIPTS)/area.tcl \
+	    flow/scripts/memory_clocks.tcl $(SDC_FILES) \
 	  --outputs $(B_FLOW)/5_1_grt.odb $(UNMATCHED) 'GRT-0118' -- \
-	  $(B_ENV) $(OPENROAD) $(B_SCRIPTS)/route.tcl
+	  bash -c '$(B_ENV) $(OPENROAD) $(B_SCRIPTS)/route.tcl && $(B_ENV) $(OPENROAD) $(B_SCRIPTS)/ports.tcl && \
+	    $(B_ENV) $(OPENROAD) $(B_SCRIPTS)/route_final.tcl'
 	@$(MAKE) --no-print-directory timing FLOW_DIR=$(B_FLOW) STAGE_DB=5_1_grt
 	@FLOW_DIR=$(B_FLOW) openroad -python -exit flow/scripts/congestion.py > $(B_FLOW)/logs/5_1_grt_congestion.log 2>&1 || \
 	  { cat $(B_FLOW)/logs/5_1_grt_congestion.log; exit 1; }
@@ -75,3 +77,79 @@ b-test-check-floorplan: b-place
 b-memory-holds:
 	@{ echo "# delay cells by memory in release 1.1, written by make b-memory-holds from $(ECO_FLOW)/6_final.odb"; \
 	  HOLDS_DB=$(ECO_FLOW)/6_final.odb HOLDS_OUT=/dev/stdout $(OPENROAD) flow/scripts/b/memory_holds_write.tcl | sed -n '/^memory\t/,$$p'; } > flow/b/memory_holds.tsv
+
+# Detailed routing, antenna repair and fillers, as in release 1.0
+b-droute: b-groute
+	@$(B_STAGE) droute --log $(B_FLOW)/logs/5_2_route.log \
+	  --inputs $(B_FLOW)/5_1_grt.odb $(SETUP) flow/scripts/droute.tcl $(SDC_FILES) \
+	  --outputs $(B_FLOW)/5_2_route.odb $(UNMATCHED) -- \
+	  $(B_ENV) $(OPENROAD) flow/scripts/droute.tcl
+
+# Timing ECO: fixes at slow and fast, new and resized cells on filler sites
+# free of Metal2, one routing round for the changed nets with every other
+# wire held, then the router's and antenna checks and every mode at every
+# sign-off corner
+b-eco: b-droute
+	@$(B_STAGE) eco --log $(B_FLOW)/logs/5_3_eco.log \
+	  --inputs $(B_FLOW)/5_2_route.odb $(B_SCRIPTS)/eco.sh $(B_SCRIPTS)/eco_fix.tcl $(B_SCRIPTS)/eco_place.py $(B_SCRIPTS)/eco_marker_nets.py \
+	    $(B_SCRIPTS)/eco_def.tcl \
+	    flow/scripts/eco_route.py flow/scripts/b/eco_splice.py flow/scripts/eco_drc.py flow/scripts/eco_antenna.tcl \
+	    flow/scripts/eco_final.py flow/scripts/timing.tcl flow/scripts/extract.tcl $(SDC_FILES) \
+	  --outputs $(B_FLOW)/5_3_eco.odb $(B_FLOW)/eco_nets.txt $(UNMATCHED) -- \
+	  env FLOW_DIR=$(B_FLOW) OPENROAD="$(OPENROAD)" OPENROAD_PYTHON="$(OPENROAD_PYTHON)" bash $(B_SCRIPTS)/eco.sh
+
+b-finish: b-eco
+	@$(B_STAGE) finish --log $(B_FLOW)/logs/6_finish.log \
+	  --inputs $(B_FLOW)/5_3_eco.odb $(SETUP) flow/scripts/finish.tcl flow/scripts/ring.tcl flow/scripts/gds.py \
+	  --outputs $(B_FLOW)/6_final.odb $(B_FLOW)/6_final.v $(B_FLOW)/6_final.def $(B_FLOW)/6_final.gds \
+	  --fail-on '^ERROR:' -- \
+	  bash -c '$(B_ENV) $(OPENROAD) flow/scripts/finish.tcl && \
+	    $(PYTHON_EXE) flow/scripts/gds.py --def $(B_FLOW)/6_final.def --out $(B_FLOW)/6_final.gds \
+	      --map $(PLATFORM_DIR)/sg13g2.map --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	      --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)'
+
+b-views: b-finish
+	@$(MAKE) --no-print-directory views FLOW_DIR=$(B_FLOW) FINAL_DEPS= RTL_FILES="$(ECO_RTL)"
+
+# The checks of release 1.1 on the 1.2 layout, with the spare map and the
+# macro table, and the memory leads against their plan
+B_VARS = FLOW_DIR=$(B_FLOW) FINAL_DEPS= GRT_LOG=$(B_FLOW)/logs/5_1_grt.log SCAN_LINES=$(B_FLOW)/logs/3_place.log \
+  CAPTURE_CONFIG=signoff/hopeite-b-capture.toml RTL_FILES="$(ECO_RTL)" EM_FUNC=build/signoff/hopeite-b \
+  EM_CAPTURE=build/signoff/hopeite-b-capture POWER_OUT=build/b/power LAYOUT_PICTURE=runs/layout-1.2.png \
+  $(B_CHECK_VARS)
+B_OWN_CHECKS = b-check-layout b-test-check-layout b-scan-flush reset-x b-test-gate capture-power shift-power \
+  bist-power test-em b-leads b-area
+
+.PHONY: b-eco b-finish b-views b-check-layout b-test-check-layout b-scan-chains b-scan-flush b-test-gate b-area signoff
+
+b-check-layout:
+	CHECK_DB=$(B_FLOW)/6_final.odb CHECK_GRT_LOG=$(B_FLOW)/logs/5_1_grt.log $(B_CHECK_VARS) \
+	  $(OPENROAD) flow/scripts/check_floorplan.tcl
+b-test-check-layout:
+	$(B_CHECK_VARS) FLOW_DIR=$(B_FLOW) bash tests/check_layout_rejects.sh $(B_FLOW)/6_final.odb
+	CHECK_GRT_LOG=$(B_FLOW)/logs/5_1_grt.log FLOW_DIR=$(B_FLOW) \
+	  bash tests/check_spares_rejects.sh $(B_FLOW)/6_final.odb $(B_FLOW)/spares.tsv flow/macros.tsv
+b-scan-chains:
+	mkdir -p $(B_FLOW)/reports
+	python3 tests/gate/scan_chains.py $(B_FLOW)/6_final.v --place-log $(B_FLOW)/logs/3_place.log \
+	  --spare-map $(B_FLOW)/spares.tsv --write $(B_FLOW)/reports/scan_chains.tsv
+b-scan-flush: b-scan-chains
+	GATE_OUT=$(B_FLOW)/gate bash tests/gate/scan_flush.sh --spare-map $(B_FLOW)/spares.tsv $(B_FLOW)/6_final.v \
+	  $(B_FLOW)/reports/scan_chains.tsv $(B_FLOW)/logs/3_place.log
+b-test-gate:
+	GATE_OUT=$(B_FLOW)/gate bash tests/gate/gate_rejects.sh $(B_FLOW)/6_final.v $(B_FLOW)/spares.tsv
+
+# cells and area by kind on the final database
+b-area:
+	AREA_DB=$(B_FLOW)/6_final.odb AREA_OUT=$(B_FLOW)/reports/6_final_area.txt $(OPENROAD) $(B_SCRIPTS)/area_report.tcl
+	@cat $(B_FLOW)/reports/6_final_area.txt
+
+# release 1.2: sign-off with every own check beside it
+signoff: b-finish b-views
+	@status=0; \
+	signoff run signoff/hopeite-b.toml $(SIGNOFF_ARGS) > $(B_FLOW)/logs/signoff.log 2>&1 & main=$$!; \
+	$(MAKE) --no-print-directory -k -j 3 $(B_OWN_CHECKS) $(B_VARS) || status=1; \
+	wait $$main || status=1; \
+	tail -n 60 $(B_FLOW)/logs/signoff.log; \
+	$(MAKE) --no-print-directory em $(B_VARS) || status=1; \
+	exit $$status

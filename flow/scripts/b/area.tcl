@@ -15,7 +15,7 @@ proc cell_kind {inst} {
   if {[string match sg13g2_tie* $master]} {
     return ties
   }
-  if {[regexp {^(clkbuf_|clkload|clksplit_|lead_)} [file tail $name]]} {
+  if {[regexp {^(clkbuf_|clkload|clksplit_|lead_|skew_)} [file tail $name]]} {
     return tree
   }
   if {[regexp {^hold[0-9]} [file tail $name]]} {

@@ -296,6 +296,17 @@ foreach entry $memories {
     [memory_lead $memory max] [dict get $plans [$memory getName]]]
 }
 
+# Register file read
+# The read from u_spi/bus_addr into u_regs/register_data runs through the
+# whole address decode and read mux, and release 1.1 signed it off at
+# +0.016 ns. The register_data registers sat on leaves that the tree
+# brought in up to 0.44 ns ahead of bus_addr. Their own launch paths go to
+# the SPI shift register under a max delay that ignores clock latency, so
+# they can capture later. Four stages give them about 0.45 ns.
+source flow/scripts/b/skew.tcl
+skew_tap u_core/u_regs/register_data* 4
+estimate_parasitics -placement
+
 # Tree figures before repair
 set clock_report $flow_dir/reports/4_cts_clocks.txt
 report_clock_latency -scenes slow > $clock_report
@@ -311,9 +322,18 @@ estimate_parasitics -placement
 
 # Setup with margin, then hold at both corners
 # Global routing costs about 0.2 ns of the tree stage's slack, so setup is
-# repaired towards 0.3 ns here.
+# repaired towards 0.3 ns here. Hold repair keeps the same setup margin: in
+# the first 1.2 run its delay cells on the reset and memory-enable fanout
+# trees later cost those paths their setup at global route.
+# The flow's SDC times the scan ports at the core clock, which only the
+# shift mode's 40 ns applies to in sign-off. Left in, scan_out[0] stands
+# first among setup endpoints, where the resizer gives up.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_false_path -setup -to [get_ports {scan_out*}]
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap -verbose
-repair_timing -hold -hold_margin 0.08 -verbose
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.3 -verbose
+unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
+unset_path_exceptions -setup -to [get_ports {scan_out*}]
 
 detailed_placement
 check_placement -verbose

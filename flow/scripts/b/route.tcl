@@ -91,35 +91,70 @@ foreach gate [memory_gates] {
   puts [format "%s: %d trim stages, lead %.3f ns at global route against a plan of %.3f" \
     $name $stages [memory_lead $memory max] $plan]
 }
+
+# Register clock pins far out on a leaf net
+# The tree builder hangs a few registers on a leaf buffer whose other loads
+# lie several hundred um away. Sign-off holds register clock pins to 150 ps
+# at typical, and release 1.0's ECO put a buffer of the leaf's kind beside
+# each register over that at slow. Here it is done before the final route.
+proc buffer_far_clock_pins {slew_limit} {
+  set block [ord::get_db_block]
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+  set far {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $slew_limit} { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} { continue }
+    lappend far $pin
+  }
+  set count 0
+  foreach pin $far {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set net_name [$net getName]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} {
+      error "clock net $net_name has no driving cell"
+    }
+    puts [format "clock pin %s on %s: slew %.3f ns" [get_full_name $pin] $net_name [get_property $pin slew_max]]
+    lassign [$iterm getAvgXY] - x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name far_clock_buffer_$count -net_name far_clock_net_$count
+    # A leaf net whose registers all went behind such buffers now feeds
+    # buffers only, so it is a trunk net of the tree and takes the trunk
+    # rule (the fifth run's layout check found two such nets without it).
+    set only_buffers 1
+    foreach other [$net getITerms] {
+      set master [[[$other getInst] getMaster] getName]
+      if {[$other isInputSignal] && ![string match sg13g2_antenna* $master] && ![regexp {^sg13g2_(buf|inv)_} $master]} {
+        set only_buffers 0
+      }
+    }
+    if {$only_buffers && $trunk_rule ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $trunk_rule
+      puts "clock net $net_name now feeds buffers only: trunk rule"
+    }
+    incr count
+  }
+  return $count
+}
+detailed_placement
+check_placement
+puts "far clock pins: [buffer_far_clock_pins 0.15] buffers"
 mark_clock_trunks
 
 # Setup with margin, then hold at the memories' inputs that the trims moved
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_false_path -setup -to [get_ports {scan_out*}]
 repair_timing -setup -setup_margin 0.2 -skip_pin_swap
-repair_timing -hold -hold_margin 0.08
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.2
+unset_path_exceptions -setup -from [get_ports {scan_en test_mode}]
+unset_path_exceptions -setup -to [get_ports {scan_out*}]
 detailed_placement
 check_placement -verbose
-# This route gets 30 iterations a round: with 10, the first run to GDS kept
-# one overflow here, a Metal2 jog at the upper right corner of u_ref_1 on a
-# trunk net, after three rounds that took the trunk rule off three nets.
-# Only this route decides the stage, and it is not allowed congestion, so
-# that an overflow left after its iterations stops the stage. The sixth
-# run's first route above kept 26 overflows on Metal4 over u_ref_1, which
-# this one cleared, and the stage had failed on the first route's warning.
-# The congestion report file is no guide here: after the clean route it
-# still listed the first route's overflows.
-global_route -congestion_report_file $flow_dir/reports/5_1_grt_final_congestion.rpt \
-  -congestion_iterations 30 -verbose
-
-# Timing on global-route parasitics
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-source flow/scripts/memory_clocks.tcl
-puts [format "Memory clocks: worst %.3f ns ahead of their capture registers" \
-  [memory_clock_report $flow_dir/reports/5_1_grt_memory_clocks.txt]]
-
-report_area_by_kind $flow_dir/reports/5_1_grt_area.txt
-
-write_stage 5_1_grt
+write_stage 5_1_0_repair
