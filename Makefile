@@ -194,12 +194,14 @@ SCAN_CHAINS = $(FLOW_DIR)/reports/scan_chains.tsv
 SCAN_LINES ?= $(FLOW_DIR)/logs/3_place.log
 scan-chains: $(FINAL_DEPS)
 	mkdir -p $(FLOW_DIR)/reports
-	python3 tests/gate/scan_chains.py $(FLOW_DIR)/6_final.v --place-log $(SCAN_LINES) --write $(SCAN_CHAINS)
+	python3 tests/gate/scan_chains.py $(FLOW_DIR)/6_final.v --place-log $(SCAN_LINES) $(if $(SPARE_MAP),--spare-map $(SPARE_MAP)) \
+	  --write $(SCAN_CHAINS)
 
 # scan shift through the four chains as the description gives them, and no
 # unknown output after rst_n, on the final netlist
 scan-flush: scan-chains
-	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/scan_flush.sh $(FLOW_DIR)/6_final.v $(SCAN_CHAINS) $(SCAN_LINES)
+	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/scan_flush.sh $(if $(SPARE_MAP),--spare-map $(SPARE_MAP)) \
+	  $(FLOW_DIR)/6_final.v $(SCAN_CHAINS) $(SCAN_LINES)
 
 reset-x: $(FINAL_DEPS)
 	GATE_OUT=$(FLOW_DIR)/gate bash tests/gate/reset_x.sh $(FLOW_DIR)/6_final.v

@@ -30,7 +30,7 @@ b-place: b-floorplan
 
 b-cts: b-place
 	@$(B_STAGE) cts --log $(B_FLOW)/logs/4_cts.log \
-	  --inputs $(B_FLOW)/3_place.odb $(SETUP) $(B_SCRIPTS)/cts.tcl $(B_SCRIPTS)/leads.tcl $(B_SCRIPTS)/trunks.tcl \
+	  --inputs $(B_FLOW)/3_place.odb $(SETUP) $(B_SCRIPTS)/cts.tcl $(B_SCRIPTS)/leads.tcl $(B_SCRIPTS)/trunks.tcl $(B_SCRIPTS)/skew.tcl \
 	    $(B_SCRIPTS)/area.tcl flow/scripts/memory_clocks.tcl flow/b/memory_holds.tsv $(SDC_FILES) \
 	  --outputs $(B_FLOW)/4_cts.odb $(B_FLOW)/4_cts_leads.tsv $(UNMATCHED) -- \
 	  $(B_ENV) $(OPENROAD) $(B_SCRIPTS)/cts.tcl
@@ -130,12 +130,9 @@ b-test-check-layout:
 	CHECK_GRT_LOG=$(B_FLOW)/logs/5_1_grt.log FLOW_DIR=$(B_FLOW) \
 	  bash tests/check_spares_rejects.sh $(B_FLOW)/6_final.odb $(B_FLOW)/spares.tsv flow/macros.tsv
 b-scan-chains:
-	mkdir -p $(B_FLOW)/reports
-	python3 tests/gate/scan_chains.py $(B_FLOW)/6_final.v --place-log $(B_FLOW)/logs/3_place.log \
-	  --spare-map $(B_FLOW)/spares.tsv --write $(B_FLOW)/reports/scan_chains.tsv
-b-scan-flush: b-scan-chains
-	GATE_OUT=$(B_FLOW)/gate bash tests/gate/scan_flush.sh --spare-map $(B_FLOW)/spares.tsv $(B_FLOW)/6_final.v \
-	  $(B_FLOW)/reports/scan_chains.tsv $(B_FLOW)/logs/3_place.log
+	@$(MAKE) --no-print-directory scan-chains $(B_VARS)
+b-scan-flush:
+	@$(MAKE) --no-print-directory scan-flush $(B_VARS)
 b-test-gate:
 	GATE_OUT=$(B_FLOW)/gate bash tests/gate/gate_rejects.sh $(B_FLOW)/6_final.v $(B_FLOW)/spares.tsv
 
@@ -153,3 +150,12 @@ signoff: b-finish b-views
 	tail -n 60 $(B_FLOW)/logs/signoff.log; \
 	$(MAKE) --no-print-directory em $(B_VARS) || status=1; \
 	exit $$status
+
+# hand-off and reports of release 1.2, from its database and sign-off, with
+# the spare map and the lead table
+b-handoff: b-leads
+	@$(MAKE) --no-print-directory handoff $(B_VARS) SIGNOFF_REPORT=build/signoff/hopeite-b/report.json \
+	  SIGNOFF_CONFIG=signoff/hopeite-b.toml \
+	  HANDOFF_EXTRA="--spare-map $(B_FLOW)/spares.tsv --leads $(B_FLOW)/reports/6_final_leads.md"
+b-reports:
+	@$(MAKE) --no-print-directory reports $(B_VARS) SIGNOFF_NAME=hopeite-b

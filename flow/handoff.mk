@@ -14,7 +14,8 @@ SIGNOFF_CONFIG ?= signoff/hopeite.toml
 handoff: views check-pad-order scan-chains
 	python3 flow/scripts/handoff_collect.py --flow-dir $(FLOW_DIR) --out $(HANDOFF_DIR) \
 	  --views $(VIEWS) --pad-order $(PAD_ORDER) --pad-check $(PAD_CHECK) \
-	  --scan-chains $(SCAN_CHAINS) --signoff-report $(SIGNOFF_REPORT) --signoff-config $(SIGNOFF_CONFIG)
+	  --scan-chains $(SCAN_CHAINS) --signoff-report $(SIGNOFF_REPORT) --signoff-config $(SIGNOFF_CONFIG) \
+	  $(HANDOFF_EXTRA)
 
 pad-order: $(FINAL_DEPS)
 	mkdir -p $(FLOW_DIR)/reports

@@ -98,7 +98,9 @@ The register read left the list of worst paths. What remains:
   fanout tree, which global routing then made critical.
 
 Fix for the next run: hold repair keeps 0.3 ns of setup at the tree stage
-and 0.2 ns at global route.
+and 0.2 ns at global route, and a second skew tap of four stages goes on
+u_corr/u_load/ref_word_data, which captures the reference reads and whose
+own launch paths have over 1 ns to spare.
 
 The lead table of trial 2 at global route:
 
@@ -123,6 +125,34 @@ A window whose bounds cross takes its upper bound as the plan: for the
 references and u_tbuf_0 that is what the tree can reach, and for u_tbuf_2
 and u_tbuf_3 the hold bound with release 1.1's count of delay cells lies
 above it.
+
+Run 3: the staged flow with both taps
+-------------------------------------
+
+``make b-droute`` in build/b/flow, placement as above. The tree stage put
+12 and 24 chains of four stages on register_data and ref_word_data; no
+register lacked the launch slack for them.
+
+============================ ================== ==================
+item                         trial 2            run 3
+============================ ================== ==================
+func setup, slow             -0.435 (TNS -2.32) -0.417 (TNS -0.92)
+shift setup, slow            -0.274 (TNS -3.68) +0.544
+hold, slow / fast            -0.052 / -0.148    +0.061 / -0.033
+leads within 0.2 ns          12 of 12           12 of 12 (worst -0.133, u_ref_1)
+memory reads u_ref_0, u_ref_2 -0.435, -0.327    +0.145, +0.139
+u_trk's inputs               -0.325             +0.246
+standard cells (GR)          1,089,709 um2      1,091,525 um2
+============================ ================== ==================
+
+The worst path is now the register file's write decode, from
+u_spi/bus_addr[11] into u_regs/ref_men[1], -0.417 ns: seven buf_1 fanout
+stages of about 0.45 ns each, which repair at global route did not size up,
+and then u_result/phase into u_result/records, -0.07 ns. They are left to
+the timing ECO's setup repair. The tree stage's hold repair still put three
+delay cells of about 1 ns on the capture FIFO's read mux (read_bin into
+rd_data, -1.17 ns at the tree stage), which repair at global route brought
+back above 0.
 
 The timing ECO on release 1.0's routed database
 -----------------------------------------------

@@ -133,6 +133,8 @@ def main():
     parser.add_argument("--scan-chains", required=True)
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--signoff-config", default="signoff/hopeite.toml")
+    parser.add_argument("--spare-map", help="the spare-cell map, from release 1.2 on")
+    parser.add_argument("--leads", help="the memory clock lead table, from release 1.2 on")
     args = parser.parse_args()
 
     flow_dir = args.flow_dir
@@ -157,6 +159,15 @@ def main():
                   "of each chain, the shift clock and its periods, test_mode, scan_en and rst_n in shift "
                   "and capture, and the clock muxes, clock gates and resets in test mode "
                   "(tests/gate/scan_chains.py, make scan-chains)"))
+
+    if args.spare_map:
+        files.append(("hopeite_chip_spares.tsv", args.spare_map, log_time(flow_dir, "3_place.log"),
+                      "spare cells: instance, cell, group and origin (um) of every spare, all inputs tied "
+                      "and outputs open, written by the placement stage"))
+    if args.leads:
+        files.append(("hopeite_chip_memory_leads.md", args.leads, f"from 6_final.odb, {utc(os.path.getmtime(args.leads))}",
+                      "memory clock leads: each memory's window, planned lead and lead measured at slow and "
+                      "fast on the final extracted database (make b-leads)"))
 
     # Copies, never links, so that a later run cannot change a hand-off file
     if os.path.exists(args.out):

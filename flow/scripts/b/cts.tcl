@@ -159,6 +159,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 
+# Useful skew
+# The read from u_spi/bus_addr into u_regs/register_data runs through the
+# whole address decode and read mux, and release 1.1 signed it off at
+# +0.016 ns. In the first 1.2 trial the register_data registers sat on
+# leaves that the tree brought in 0.44 ns ahead of bus_addr. Their own
+# launch paths go to the SPI shift register under a max delay that ignores
+# clock latency, so they can capture later. The reference reads into
+# u_corr/u_load/ref_word_data come from u_ref_0 and u_ref_2 in the
+# northwest, where no early tree net is nearer than 1,400 um, so the tree
+# reaches less lead there than the read needs. Four stages give each group
+# of registers about 0.45 ns, before the memory leads are planned.
+source flow/scripts/b/skew.tcl
+skew_tap u_core/u_regs/register_data* 4
+skew_tap u_core/u_corr/u_load/ref_word_data* 4
+estimate_parasitics -placement
+
 # First branches
 # Each gate goes on the candidate nearest to it, which gives every memory
 # a lead to measure its paths at, and the delay of its branch for its
@@ -295,17 +311,6 @@ foreach entry $memories {
   puts [format "%s: lead %.3f ns at placement estimate, plan %.3f" [$memory getName] \
     [memory_lead $memory max] [dict get $plans [$memory getName]]]
 }
-
-# Register file read
-# The read from u_spi/bus_addr into u_regs/register_data runs through the
-# whole address decode and read mux, and release 1.1 signed it off at
-# +0.016 ns. The register_data registers sat on leaves that the tree
-# brought in up to 0.44 ns ahead of bus_addr. Their own launch paths go to
-# the SPI shift register under a max delay that ignores clock latency, so
-# they can capture later. Four stages give them about 0.45 ns.
-source flow/scripts/b/skew.tcl
-skew_tap u_core/u_regs/register_data* 4
-estimate_parasitics -placement
 
 # Tree figures before repair
 set clock_report $flow_dir/reports/4_cts_clocks.txt

@@ -11,7 +11,8 @@ SRAM macros behind an 83-pad ring, on a die of 2,993.76 um a side.
 ![layout](runs/layout-1.1.png)
 
 Release 1.1 is the release run (runs/release-1.1.rst): one
-`make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout of
+`make signoff SIGNOFF_ARGS="-j 12 --record"` (the target that is now
+`make signoff-1.1`) from a clean checkout of
 commit 96dfa4d in an empty build folder, with no stage run by hand. It
 rebuilt the release 1.0 database exactly (6_final.odb, 6_final.def and
 6_final.v have release 1.0's md5 sums, given on the run's page), made the
@@ -25,6 +26,50 @@ below comes from that run, or from `make eco-reports` and `make
 eco-handoff` on its database, unless the row names another source. The
 commits after 96dfa4d change tests and documents only: `make eco-function`
 compares its survivors with the four proved ones, and the run's records.
+
+## Release 1.2, in progress
+
+Release 1.2 is a new base spin with release 1.1's function, built from the
+same patched copy and synthesis (build/eco/flow/1_synth.v). It adds what a
+later fix in metal alone needs, and takes back area and margin:
+
+- shared tie cells, one for up to eight tied pins within a 150 um box
+  (flow/scripts/b/ties.tcl);
+- 95 groups of spare cells on a 189 um grid, each with two NAND2, two
+  NOR2, two inverters, a MUX2, an XOR2, a buffer and a scan flop, all
+  inputs tied, in a spare-cell map (build/b/flow/spares.tsv) and on no
+  scan chain (flow/scripts/b/spares.tcl);
+- a clock branch for each memory's gate, with a planned lead in the
+  middle of a window taken from the memory's own paths, trimmed with
+  buffer stages after global route (flow/scripts/b/leads.tcl);
+- setup repaired towards 0.3 ns at the tree stage and 0.2 ns at global
+  route, a useful-skew tap on the register file's read data, and hold
+  cells on scan_en and the result ports before the final global route;
+- a timing ECO that places new and resized cells only on filler sites
+  free of Metal2 and routes only the changed nets, every other wire held
+  (flow/scripts/b/eco.sh).
+
+Release 1.2 has its own stage rules (flow/b.mk), scripts
+(flow/scripts/b) and build folder (build/b/flow), so that the stages of
+releases 1.0 and 1.1 keep their inputs; `make stage-digests` compares
+them with the release 1.1 run in CI. Its configuration is
+signoff/hopeite-b.toml. `make signoff` now builds and signs off release
+1.2, `make signoff-1.1` release 1.1 and `make signoff-1.0` release 1.0.
+
+State at this commit: the trials reached global route
+(runs/trials-1.2.rst), and the timing ECO ran on release 1.0's routed
+database to test its steps. No 1.2 database has been routed in detail,
+signed off or released, and none of its targets below is met yet as a
+sign-off figure. Figures at global route of the second trial:
+
+| item | target | trial 2 at global route |
+|---|---|---|
+| tie cells | at most 1,500 | 1,337 (1,052 in the design, 285 in the spare groups) |
+| spare cells | every row site within 200 um of a group | 95 groups, 1,235 cells, 15,685 um2; farthest free row site 194.0 um |
+| memory leads | within 0.2 ns of plan at slow and fast | 12 of 12 within 0.172 ns |
+| setup, slow | +0.10 ns | -0.435 ns (u_ref_0's read); shift -0.274 ns |
+| memory paths | +0.25 ns at slow | missed on u_ref_0 and u_ref_2's reads and u_trk's enable |
+| standard cells without spares | at most 1.12 mm2 | 1.0897 mm2 before detailed routing |
 
 ## What changed against release 1.0
 
@@ -67,7 +112,7 @@ final database and:
 | result port to the pads | untouched | 24 nets from res_data to the pads unchanged; output hold +0.043 ns at fast (res_valid) | `make eco-check`, `make eco-reports` |
 
 The method, its attempts and the faults of the three rehearsals are in
-runs/eco-trial.rst and runs/rehearsal-1.1.rst. `make signoff` builds release
+runs/eco-trial.rst and runs/rehearsal-1.1.rst. `make signoff-1.1` builds release
 1.1 and signs it off with every own check; `make signoff-1.0` signs off
 release 1.0 as before (runs/release-1.0.rst, commit 5787aa4), and `make`
 still rebuilds its database exactly.
@@ -104,7 +149,43 @@ still rebuilds its database exactly.
 
 ## Open items and weaknesses
 
-The pending list is empty. For release 1.1:
+The pending list is empty. For release 1.2, which is not yet routed in
+detail or signed off:
+
+- **Every 1.2 target** is open until a routed and signed-off 1.2 database
+  exists; the trials' figures at global route are in runs/trials-1.2.rst.
+  There, setup at slow was -0.435 ns, and u_ref_0's and u_ref_2's reads
+  (-0.435 and -0.327 ns) and u_trk's enable (-0.325 ns) missed the
+  memory paths' +0.25 ns.
+- **Crossed lead windows**: for u_ref_0, u_ref_2 and u_tbuf_0 the tree
+  reaches less lead than the read or the inputs' hold ask for, and for
+  u_tbuf_2 and u_tbuf_3 the hold bound, with release 1.1's count of delay
+  cells, lies above the setup bound. The plan then takes the upper bound,
+  and the read (or hold at the inputs) is left to repair. The fast-corner
+  plan is the tree stage's fast lead moved by the slow change times the
+  tree's fast-to-slow ratio.
+- **The timing ECO's clean-up** routes both nets of a router marker that
+  touches an ECO net, so a held net can be routed again; such nets are
+  listed in eco_cleanup_nets.txt. On release 1.0's database, routing the
+  ECO's nets alone again kept 3 of 4 markers. The ECO's time on a 1.2
+  database is not measured yet; on release 1.0's database the routing of
+  340 nets alone took 15 minutes.
+- **Full channels for the spares** are judged by placed-cell density (over
+  0.70 in a 50 um window), since OpenROAD gives no routing-demand map at
+  placement in this build (`gui::dump_heatmap RUDY` needs the GUI). The
+  spares take 1.61% of the other standard cells, not about 1%: the flop is
+  63.5 of each group's 165 um2, and the 200 um reach needs at least 85
+  groups. Reach is measured to free row sites; counting the rows under
+  the channel blockages, the farthest site (between u_ref_2 and u_ref_3)
+  is 296.6 um from a group.
+- **Repeated code**: the release 1.2 scripts repeat parts of the frozen
+  1.0 and 1.1 scripts (the tree stage's first half and trunk marking, the
+  far clock pins, the hold cells on scan_en and the result ports, the
+  splice, and the Metal2 test of eco_patch.py), which `duplicates --change`
+  lists. Making both use one copy would change the 1.0 and 1.1 stage
+  inputs, which must stay as released.
+
+For release 1.1:
 
 - **Views rebuilt by the hand-off**: `make eco-handoff` runs the views
   stage again (2.2 min in the release checkout), because the stage's stamp
@@ -238,24 +319,33 @@ on planted inputs: the ECO's final check on ten report sets
 eco-function` (the patched copy's design, bench, coverage and mutants in
 signoff, its survivors compared with the four proved ones, their proofs on
 the copy, and the patched model's checks), the result port's check-byte unit bench (`sh tests/unit/run_crc.sh`)
-and the ECO check's rejection test (`make test-eco-check`).
+and the ECO check's rejection test (`make test-eco-check`). Last, it
+compares the commands and committed inputs of every release 1.0 and 1.1
+stage with those of the release 1.1 run (`make stage-digests`, against
+runs/stage-digests-1.1.txt, with a self-test on three doctored
+differences), and runs release 1.2 through placement (`make b-place`),
+`signoff --early` on its placed database in every mode, and the floorplan
+check with the spare map and the macro table (`make b-check-floorplan`)
+with its rejection test (`make b-test-check-floorplan`: a stitched spare,
+an unmapped flop off every chain, a spare off its mapped place and a macro
+one site off).
 
 The flow runs every stage at 8 threads, a count fixed in the Makefile, so
 that each target reaches a stage with the same command and reuses its
 database: `make handoff`, `make reports` and the picture targets after
-`make signoff-1.0` rebuild nothing (`make eco-handoff` after `make signoff`
+`make signoff-1.0` rebuild nothing (`make eco-handoff` after `make signoff-1.1`
 runs the views stage again; see Open items). The placer and router repeat their results
 only at one thread count.
 
 `make signoff-1.0` builds the chip to GDS (`make finish`) and its hand-off views
 (`make views`), runs `signoff run signoff/hopeite.toml` in every mode at
 every corner, and beside it the project's own checks below; it fails if any
-of them fails. `make signoff` does the same for release 1.1: the release
+of them fails. `make signoff-1.1` does the same for release 1.1: the release
 1.0 database, the ECO (`make eco-crc`), its finish and views in
 build/eco/flow, `signoff run signoff/hopeite-eco.toml`, and every own check
 on the ECO's database with `make eco-check`; `make eco-handoff` and `make
-eco-reports` follow it. A release run is
-`make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout in an
+eco-reports` follow it. A release run of release 1.1 is
+`make signoff-1.1 SIGNOFF_ARGS="-j 12 --record"` from a clean checkout in an
 empty build folder, followed on the same database by
 `signoff run signoff/hopeite-eco.toml --release --out build/signoff/release-1.1`
 (for release 1.0, `signoff/hopeite.toml` after `make signoff-1.0`), which applies the release bars (the design's own bench alone for coverage
