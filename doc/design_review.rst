@@ -310,3 +310,30 @@ sums and made on it an ECO bit for bit that of the third rehearsal:
 - DR-20 holds: ``make eco-check`` finds the 24 nets from res_data to the
   pads untouched, and ``make eco-reports`` reads the result port's output
   hold at fast as release 1.0's, +0.043 ns (res_valid).
+
+Status after the release 1.2 trials to global route (runs, release 1.2
+trials to global route), with no 1.2 database routed in detail yet:
+
+- DR-21 holds on the placed database: ``make b-check-floorplan`` passes
+  with 95 mapped groups (1,235 spares) left out of the chains of 4 x 1,961,
+  every spare flop tied and on no chain, and ``make b-test-check-floorplan``
+  rejects the planted stitched spare, the unmapped flop off every chain, a
+  spare off its place and a macro one site off. The scan flush and the
+  layout check on a final 1.2 database have not run yet.
+- DR-22 holds at global route: 12 of 12 leads within 0.133 ns of their
+  plan at slow and fast (``make b-leads B_LEADS_DB=5_1_grt``, run 3). The
+  table on the final extracted database has not run yet.
+- DR-23 is open: the windows of u_tbuf_2 and u_tbuf_3 cross, with the hold
+  bound at release 1.1's count of delay cells above the setup bound; the
+  tree stage's hold repair put 484 delay cells in (release 1.1: 607 on the
+  final database). Area by kind: 1,079,592 um2 at the tree stage and
+  1,091,525 um2 at global route, without spares, fill and decap.
+- DR-24 is open: the timing ECO's steps ran on release 1.0's routed
+  database (fixes, placement on filler sites free of Metal2, one routing
+  round, the router's check, a clean-up route), where markers against held
+  nets remained after two clean-up routes; it has not run on a 1.2
+  database.
+- DR-25 holds: ``make stage-digests`` finds the 17 stages and 307 inputs of
+  releases 1.0 and 1.1 unchanged against the release 1.1 run's table, and
+  the table's stages match 15 of the release run's stamps (the other two
+  were rerun by the hand-off or not built in that run).

@@ -38,17 +38,17 @@ foreach corner $corners {
 }
 
 # Clock nets stay as they are, and flops keep their size: a larger flop
-# rarely finds a run of filler sites free of Metal2 near it
+# rarely finds a run of filler sites free of Metal2 near it. The flop
+# masters are barred rather than the flops marked dont_touch, since the
+# resizer stops on a dont_touch load pin (RSZ-3006, RSZ-3009).
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     $net setDoNotTouch 1
   }
 }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]]} {
-    set_dont_touch [get_cells -quiet [$inst getName]]
-  }
+if {$step eq "setup"} {
+  set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df* */sg13g2_dl*}]
 }
 
 # The flow's own SDC times scan paths at the core clock, which the test
@@ -61,7 +61,8 @@ if {$step eq "setup"} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin 0.12 -skip_pin_swap -verbose
 } else {
-  set_false_path -hold -to [get_clocks res_div]
+  set_false_path -hold -from [get_clocks {res_div res_clk}]
+  set_false_path -hold -to [get_clocks {res_div res_clk}]
   set_false_path -hold -to [all_outputs]
   repair_timing -hold -hold_margin 0.04 -setup_margin 0.1 -verbose
 }

@@ -167,7 +167,9 @@ proc reachable {x0 y0 x1 y1} {
 
 # The branch of a memory: its own buffer at the tree net's driver, so that
 # the leaf net keeps its length, and a repeater every 500 um on the way to
-# the gate. The branch's cells and nets are named lead_<index>_*. At global
+# the gate. The branch's cells are named lead_<index>_* and their output
+# nets the same with _net, since a SPEF node name such as lead_1_branch:31
+# reads as a pin of the cell when the net has the cell's name. At global
 # route an unrepeated 1,700 um branch (round the reference row) took 1.05 ns
 # through the gate, against 0.3 ns on a short one, because the gate saw the
 # far end's slew.
@@ -192,7 +194,7 @@ proc branch_cell {name net x y} {
     [$buffer findITerm $supply] connect [$block findNet $supply]
   }
   [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm X] connect $output
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
@@ -256,5 +258,5 @@ proc add_trim_stage {gate index stage} {
   set pin [get_pins [$gate getName]/CLK]
   insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 3.78}]] \
-    -buffer_name lead_${index}_trim_$stage -net_name lead_${index}_trim_$stage
+    -buffer_name lead_${index}_trim_$stage -net_name lead_${index}_trim_${stage}_net
 }

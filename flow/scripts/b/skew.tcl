@@ -37,7 +37,7 @@ proc skew_tap {pattern stages {margin 0.5}} {
     set location [list [expr {double($sum_x) / [llength $members] / $dbu}] [expr {double($sum_y) / [llength $members] / $dbu}]]
     for {set stage 0} {$stage < $stages} {incr stage} {
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
-        -buffer_name skew_${chains}_$stage -net_name skew_${chains}_$stage
+        -buffer_name skew_${chains}_$stage -net_name skew_${chains}_${stage}_net
     }
     incr chains
   }
