@@ -159,3 +159,8 @@ b-handoff: b-leads
 	  HANDOFF_EXTRA="--spare-map $(B_FLOW)/spares.tsv --leads $(B_FLOW)/reports/6_final_leads.md"
 b-reports:
 	@$(MAKE) --no-print-directory reports $(B_VARS) SIGNOFF_NAME=hopeite-b
+
+b-picture:
+	@$(MAKE) --no-print-directory picture-routed $(B_VARS)
+b-picture-placed: b-place
+	klayout -b -r flow/scripts/picture.py -rd def=$(B_FLOW)/3_place.def -rd png=runs/place-1.2.png

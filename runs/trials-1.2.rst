@@ -174,5 +174,25 @@ more repair than 1.2 should:
 - A clean-up route of the 4 ECO nets alone kept 3 of the 4 markers, so a
   clean-up now routes both nets of a marker (a held clock net excepted).
 
-This database is far from what the 1.2 ECO should see, and its time (over
-30 minutes) is no measure of the 1.2 ECO.
+A whole run of the ECO script (flow/scripts/b/eco.sh) on the same database
+then went, at 6 threads:
+
+========================== ======== ==========================================
+step                       time     result
+========================== ======== ==========================================
+fixes (slow, then both)    3.4 min  setup and hold repaired
+placement                  0.5 min  164 cells, median 4.6 um from target
+routing, 293 nets          19.7 min scratch router's last pass: about 25 markers
+splice                     0.1 min
+router's check, pass 1     4.4 min  2 markers on ECO nets, against held nets
+clean-up 1 (4 nets)        2.7 min
+router's check, pass 2     4.7 min  1 marker (a short)
+clean-up 2 (2 nets)        3.2 min
+router's check, pass 3     4.7 min  0 markers on ECO or clean-up nets
+antenna check              0.5 min  19 nets break the rule: the ECO stops
+========================== ======== ==========================================
+
+So on a database with this much to repair the method neither meets 30
+minutes nor leaves the antennas clean: long rerouted nets need diodes, and
+the ECO has no antenna repair. Release 1.0's database is far from what the
+1.2 ECO should see, so these times are no measure of the 1.2 ECO.
