@@ -337,3 +337,15 @@ trials to global route), with no 1.2 database routed in detail yet:
   releases 1.0 and 1.1 unchanged against the release 1.1 run's table, and
   the table's stages match 15 of the release run's stamps (the other two
   were rerun by the hand-off or not built in that run).
+
+Status after run 4 of release 1.2 (runs, release 1.2 trials to global
+route, run 4), which went through detailed routing into the timing ECO:
+
+- DR-22 holds on the routed, extracted database: 12 of 12 leads within
+  0.2 ns of their plan at slow and fast (worst -0.109 ns, u_ref_1), by
+  ``make b-leads B_LEADS_DB=5_2_route``.
+- DR-24 is open: the ECO kept every new and resized cell on filler sites
+  free of Metal2, routed only its 355 nets with one clean-up of 4 nets (two
+  of them held), changed no trunk net, and reached a clean router's check
+  in 24 minutes, but 28 of its nets broke the antenna rule and the stage
+  stopped before its final check.

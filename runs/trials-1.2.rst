@@ -74,15 +74,15 @@ unchanged).
 Trial 2: skew tap and scan ports out of repair
 ----------------------------------------------
 
-============================ ================== ==================
-item                         trial 1            trial 2
-============================ ================== ==================
+============================ =================== ==================
+item                         trial 1             trial 2
+============================ =================== ==================
 func setup, slow             -1.029 (TNS -15.31) -0.435 (TNS -2.32)
-shift setup, slow            +1.203             -0.274 (TNS -3.68)
-hold, slow / fast            -0.137 / -0.083    -0.052 / -0.148
-leads within 0.2 ns          12 of 12           12 of 12
-standard cells (GR)          not reported       1,089,709 um2
-============================ ================== ==================
+shift setup, slow            +1.203              -0.274 (TNS -3.68)
+hold, slow / fast            -0.137 / -0.083     -0.052 / -0.148
+leads within 0.2 ns          12 of 12            12 of 12
+standard cells (GR)          not reported        1,089,709 um2
+============================ =================== ==================
 
 The register read left the list of worst paths. What remains:
 
@@ -133,17 +133,17 @@ Run 3: the staged flow with both taps
 12 and 24 chains of four stages on register_data and ref_word_data; no
 register lacked the launch slack for them.
 
-============================ ================== ==================
-item                         trial 2            run 3
-============================ ================== ==================
-func setup, slow             -0.435 (TNS -2.32) -0.417 (TNS -0.92)
-shift setup, slow            -0.274 (TNS -3.68) +0.544
-hold, slow / fast            -0.052 / -0.148    +0.061 / -0.033
-leads within 0.2 ns          12 of 12           12 of 12 (worst -0.133, u_ref_1)
-memory reads u_ref_0, u_ref_2 -0.435, -0.327    +0.145, +0.139
-u_trk's inputs               -0.325             +0.246
-standard cells (GR)          1,089,709 um2      1,091,525 um2
-============================ ================== ==================
+========================= ================== ================================
+item                      trial 2            run 3
+========================= ================== ================================
+func setup, slow          -0.435 (TNS -2.32) -0.417 (TNS -0.92)
+shift setup, slow         -0.274 (TNS -3.68) +0.544
+hold, slow / fast         -0.052 / -0.148    +0.061 / -0.033
+leads within 0.2 ns       12 of 12           12 of 12 (worst -0.133, u_ref_1)
+reads of u_ref_0, u_ref_2 -0.435, -0.327     +0.145, +0.139
+u_trk's inputs            -0.325             +0.246
+standard cells (GR)       1,089,709 um2      1,091,525 um2
+========================= ================== ================================
 
 The worst path is now the register file's write decode, from
 u_spi/bus_addr[11] into u_regs/ref_men[1], -0.417 ns: seven buf_1 fanout
@@ -153,6 +153,53 @@ the timing ECO's setup repair. The tree stage's hold repair still put three
 delay cells of about 1 ns on the capture FIFO's read mux (read_bin into
 rd_data, -1.17 ns at the tree stage), which repair at global route brought
 back above 0.
+
+Run 4: detailed route and the timing ECO
+----------------------------------------
+
+Run 3's tree and route stages were run again with the buffers' output nets
+named apart from their cells: a SPEF node such as lead_1_repeat_1:31 read
+as a pin of the cell lead_1_repeat_1 when the net had the cell's name, and
+the branch nets lost their parasitics (STA-1652). Timing at global route
+was run 3's. Detailed routing took 31.2 min with no marker and no antenna
+violation left (two rounds of diodes, 291 and then 28 nets).
+
+On the routed database, extracted one corner a session (``make b-leads
+B_LEADS_DB=5_2_route``), all 12 leads are within 0.2 ns of their plan
+(worst -0.109 ns, u_ref_1 at slow), but the memory paths lost what global
+route had shown: u_ref_0's read -0.261 ns and its inputs -0.625 ns, u_ref_2's
+read -0.314 ns, u_trk's inputs -0.129 ns.
+
+The timing ECO (``make b-eco``, 8 threads) stopped at its antenna check:
+
+=========================== ======== =============================================
+step                        time     result
+=========================== ======== =============================================
+fixes, slow then both       2.4 min  setup -1.17 to -0.27 ns at slow: repair_design
+                                     141 buffers, setup repair 3 buffers and 12
+                                     cells sized up, stuck on u_ref_0's read into
+                                     ref_word_data[54]; hold with both corners
+                                     loaded: 7 delay cells, +0.04 ns (ports and
+                                     the result clocks left out)
+placement                   0.4 min  174 cells added, 29 resized, all on filler
+                                     sites free of Metal2 (median 5.0 um from
+                                     target, worst 210.3 um); no trunk net changed
+routing, 355 nets           11.4 min scratch router 4,771 to 13 markers in 20 passes
+splice                      0.1 min
+router's check, pass 1      4.6 min  2 markers on ECO nets, each against a held net
+clean-up, 4 nets            0.9 min  two held nets routed again (ref_din[127],
+                                     u_regs/net9706)
+router's check, pass 2      4.6 min  no marker on an ECO or clean-up net
+antenna check               0.4 min  28 nets break the rule: the stage fails
+=========================== ======== =============================================
+
+Twenty-four minutes up to the antenna check, so the step times fit the 30
+minutes, but the database is not usable: the routed database had no
+antenna violation, and all 28 are nets that the ECO routed, long new buffer
+nets among them. The ECO needs an antenna repair on Metal2-free sites, or
+shorter new nets, and the ECO's setup repair does not reach +0.12 ns while
+u_ref_0's read stays at -0.3 ns. Both are open for the next run; the final
+check of every mode at every corner did not run.
 
 The timing ECO on release 1.0's routed database
 -----------------------------------------------

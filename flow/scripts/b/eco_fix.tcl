@@ -55,6 +55,10 @@ if {$step eq "setup"} {
 # modes do not
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_false_path -setup -to [get_ports {scan_out*}]
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [[$inst getMaster] getName]
+}
 report_worst_slack -max
 report_worst_slack -min
 if {$step eq "setup"} {
@@ -68,4 +72,24 @@ if {$step eq "setup"} {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# Nets of new and resized cells lose their old wiring, which no longer
+# starts at a pin: extraction wrote such a net into the SPEF with no
+# connections, and the next session could not read it (STA-1670). They are
+# routed again.
+set unwired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+}
+puts "nets of new and resized cells unwired: $unwired"
 write_db $flow_dir/$output.odb
