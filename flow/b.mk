@@ -92,7 +92,7 @@ b-droute: b-groute
 b-eco: b-droute
 	@$(B_STAGE) eco --log $(B_FLOW)/logs/5_3_eco.log \
 	  --inputs $(B_FLOW)/5_2_route.odb $(B_SCRIPTS)/eco.sh $(B_SCRIPTS)/eco_fix.tcl $(B_SCRIPTS)/eco_place.py $(B_SCRIPTS)/eco_marker_nets.py \
-	    $(B_SCRIPTS)/eco_def.tcl \
+	    $(B_SCRIPTS)/eco_def.tcl $(B_SCRIPTS)/eco_diodes.tcl \
 	    flow/scripts/eco_route.py flow/scripts/b/eco_splice.py flow/scripts/eco_drc.py flow/scripts/eco_antenna.tcl \
 	    flow/scripts/eco_final.py flow/scripts/timing.tcl flow/scripts/extract.tcl $(SDC_FILES) \
 	  --outputs $(B_FLOW)/5_3_eco.odb $(B_FLOW)/eco_nets.txt $(UNMATCHED) -- \

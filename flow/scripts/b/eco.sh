@@ -75,6 +75,27 @@ if [ -s "$FLOW_DIR/eco_nets.txt" ]; then
     echo "eco: router markers remain on the ECO's nets" >&2
     exit 1
   fi
+  # Diodes for the ECO's nets over the antenna rule: placed, like the
+  # ECO's cells, on filler sites free of Metal2, and their nets routed once
+  # more with every other wire held, then both checks again
+  ECO_DB=$FLOW_DIR/5_3_eco.odb ECO_OUT=$FLOW_DIR/5_3_diodes.odb ECO_REPORT=$FLOW_DIR/reports/5_3_eco_antennas_before.rpt \
+    $OPENROAD flow/scripts/b/eco_diodes.tcl
+  if ! cmp -s "$FLOW_DIR/5_3_eco.odb" "$FLOW_DIR/5_3_diodes.odb" && \
+      grep -q "^Net:" "$FLOW_DIR/reports/5_3_eco_antennas_before.rpt"; then
+    mkdir -p "$FLOW_DIR/diodes"
+    $OPENROAD_PYTHON flow/scripts/b/eco_place.py --start "$FLOW_DIR/5_3_eco.odb" --fixed "$FLOW_DIR/5_3_diodes.odb" \
+      --out-dir "$FLOW_DIR/diodes"
+    $OPENROAD_PYTHON flow/scripts/eco_route.py --def "$FLOW_DIR/diodes/5_3_patch.def" --nets "$FLOW_DIR/diodes/eco_nets.txt" \
+      --out "$FLOW_DIR/diodes/5_3_eco.def" --work "$FLOW_DIR/diodes/route" --threads "$NUM_CORES" --iterations 20 \
+      --lef $TECH_LEF $SC_LEF $ADDITIONAL_LEFS
+    $OPENROAD_PYTHON flow/scripts/b/eco_splice.py --db "$FLOW_DIR/diodes/5_3_patch.odb" \
+      --def "$FLOW_DIR/diodes/route/scratch.def" --nets "$FLOW_DIR/diodes/eco_nets.txt" --out "$FLOW_DIR/5_3_eco.odb"
+    stamp "diodes on $(grep -c . "$FLOW_DIR/diodes/eco_nets.txt") nets"
+    $OPENROAD_PYTHON flow/scripts/eco_drc.py --db "$FLOW_DIR/5_3_eco.odb" \
+      --nets "$FLOW_DIR/eco_nets.txt" "$FLOW_DIR/eco_cleanup_nets.txt" "$FLOW_DIR/diodes/eco_nets.txt" \
+      --report "$FLOW_DIR/reports/5_3_eco_drc.rpt"
+    stamp "router's check after the diodes"
+  fi
   ECO_FLOW=$FLOW_DIR $OPENROAD flow/scripts/eco_antenna.tcl
   stamp "antenna check"
 else

@@ -62,10 +62,14 @@ def tcl(command):
 
 
 # Changed cells and nets
-added = [inst for inst in block.getInsts() if inst.getName() not in start_masters]
+# Fillers come and go with the cells around them and are placed last
+added = [inst for inst in block.getInsts()
+         if inst.getName() not in start_masters and inst.getMaster().getName() not in FILLERS]
 resized = [inst for inst in block.getInsts()
-           if inst.getName() in start_masters and inst.getMaster().getName() != start_masters[inst.getName()]]
-removed = sorted(set(start_masters) - {inst.getName() for inst in block.getInsts()})
+           if inst.getName() in start_masters and inst.getMaster().getName() != start_masters[inst.getName()]
+           and inst.getMaster().getName() not in FILLERS and start_masters[inst.getName()] not in FILLERS]
+removed = sorted(name for name in set(start_masters) - {inst.getName() for inst in block.getInsts()}
+                 if start_masters[name] not in FILLERS)
 if any(name.startswith("spare_") for name in removed) or any(inst.getName().startswith("spare_") for inst in resized):
     fail("a spare cell was removed or resized")
 moving = added + resized
@@ -208,6 +212,7 @@ def place(inst, target_x, target_y, reach):
         row_state[key][site] = 2
     row = row_of[key]
     box = row.getBBox()
+    inst.setPlacementStatus("PLACED")
     inst.setOrient(row.getOrient())
     inst.setLocation(box.xMin() + first * site_width, box.yMin())
     inst.setPlacementStatus("PLACED")
