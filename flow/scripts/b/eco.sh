@@ -43,6 +43,30 @@ if [ -s "$FLOW_DIR/eco_nets.txt" ]; then
     --nets "$FLOW_DIR/eco_nets.txt" --out "$FLOW_DIR/5_3_eco.odb"
   stamp "splice"
 
+  # Diodes for the ECO's nets over the antenna rule, up to three rounds:
+  # placed, like the ECO's cells, on sites free of Metal2, and their nets
+  # routed once more with every other wire held. In release 1.2's run 4 one
+  # round took 28 nets to 1.
+  : > "$FLOW_DIR/eco_diode_nets.txt"
+  for round in 1 2 3; do
+    ECO_DB=$FLOW_DIR/5_3_eco.odb ECO_OUT=$FLOW_DIR/5_3_diodes.odb ECO_REPORT=$FLOW_DIR/reports/5_3_eco_antennas_$round.rpt \
+      $OPENROAD flow/scripts/b/eco_diodes.tcl
+    if ! grep -q "^Net:" "$FLOW_DIR/reports/5_3_eco_antennas_$round.rpt"; then
+      break
+    fi
+    rm -rf "$FLOW_DIR/diodes" && mkdir -p "$FLOW_DIR/diodes"
+    $OPENROAD_PYTHON flow/scripts/b/eco_place.py --start "$FLOW_DIR/5_3_eco.odb" --fixed "$FLOW_DIR/5_3_diodes.odb" \
+      --out-dir "$FLOW_DIR/diodes"
+    $OPENROAD_PYTHON flow/scripts/eco_route.py --def "$FLOW_DIR/diodes/5_3_patch.def" --nets "$FLOW_DIR/diodes/eco_nets.txt" \
+      --out "$FLOW_DIR/diodes/5_3_eco.def" --work "$FLOW_DIR/diodes/route" --threads "$NUM_CORES" --iterations 20 \
+      --lef $TECH_LEF $SC_LEF $ADDITIONAL_LEFS
+    $OPENROAD_PYTHON flow/scripts/b/eco_splice.py --db "$FLOW_DIR/diodes/5_3_patch.odb" \
+      --def "$FLOW_DIR/diodes/route/scratch.def" --nets "$FLOW_DIR/diodes/eco_nets.txt" --out "$FLOW_DIR/5_3_eco.odb"
+    sort -u "$FLOW_DIR/eco_diode_nets.txt" "$FLOW_DIR/diodes/eco_nets.txt" > "$FLOW_DIR/eco_diode_nets.tmp"
+    mv "$FLOW_DIR/eco_diode_nets.tmp" "$FLOW_DIR/eco_diode_nets.txt"
+    stamp "diodes, round $round, on $(grep -c . "$FLOW_DIR/diodes/eco_nets.txt") nets"
+  done
+
   # The router's check on the spliced database. The nets of a marker that
   # touches an ECO net are routed once more, up to twice; the scratch
   # session misjudges the ends of held wires, so only this check counts.
@@ -51,13 +75,15 @@ if [ -s "$FLOW_DIR/eco_nets.txt" ]; then
   for pass in 1 2 3; do
     status=0
     $OPENROAD_PYTHON flow/scripts/eco_drc.py --db "$FLOW_DIR/5_3_eco.odb" \
-      --nets "$FLOW_DIR/eco_nets.txt" "$FLOW_DIR/eco_cleanup_nets.txt" --report "$FLOW_DIR/reports/5_3_eco_drc.rpt" || status=$?
+      --nets "$FLOW_DIR/eco_nets.txt" "$FLOW_DIR/eco_cleanup_nets.txt" "$FLOW_DIR/eco_diode_nets.txt" \
+      --report "$FLOW_DIR/reports/5_3_eco_drc.rpt" || status=$?
     stamp "router's check, pass $pass"
     if [ "$status" -eq 0 ] || [ "$pass" -eq 3 ]; then
       break
     fi
     python3 flow/scripts/b/eco_marker_nets.py --report "$FLOW_DIR/reports/5_3_eco_drc.rpt" \
-      --nets "$FLOW_DIR/eco_nets.txt" "$FLOW_DIR/eco_cleanup_nets.txt" --out "$FLOW_DIR/eco_marker_nets.txt"
+      --nets "$FLOW_DIR/eco_nets.txt" "$FLOW_DIR/eco_cleanup_nets.txt" "$FLOW_DIR/eco_diode_nets.txt" \
+      --out "$FLOW_DIR/eco_marker_nets.txt"
     sort -u "$FLOW_DIR/eco_cleanup_nets.txt" <(grep -vxF -f "$FLOW_DIR/eco_nets.txt" "$FLOW_DIR/eco_marker_nets.txt") \
       > "$FLOW_DIR/eco_cleanup_nets.tmp" && mv "$FLOW_DIR/eco_cleanup_nets.tmp" "$FLOW_DIR/eco_cleanup_nets.txt"
     cp "$FLOW_DIR/5_3_eco.odb" "$FLOW_DIR/5_3_eco_pass$pass.odb"
@@ -74,27 +100,6 @@ if [ -s "$FLOW_DIR/eco_nets.txt" ]; then
   if [ "$status" -ne 0 ]; then
     echo "eco: router markers remain on the ECO's nets" >&2
     exit 1
-  fi
-  # Diodes for the ECO's nets over the antenna rule: placed, like the
-  # ECO's cells, on filler sites free of Metal2, and their nets routed once
-  # more with every other wire held, then both checks again
-  ECO_DB=$FLOW_DIR/5_3_eco.odb ECO_OUT=$FLOW_DIR/5_3_diodes.odb ECO_REPORT=$FLOW_DIR/reports/5_3_eco_antennas_before.rpt \
-    $OPENROAD flow/scripts/b/eco_diodes.tcl
-  if ! cmp -s "$FLOW_DIR/5_3_eco.odb" "$FLOW_DIR/5_3_diodes.odb" && \
-      grep -q "^Net:" "$FLOW_DIR/reports/5_3_eco_antennas_before.rpt"; then
-    mkdir -p "$FLOW_DIR/diodes"
-    $OPENROAD_PYTHON flow/scripts/b/eco_place.py --start "$FLOW_DIR/5_3_eco.odb" --fixed "$FLOW_DIR/5_3_diodes.odb" \
-      --out-dir "$FLOW_DIR/diodes"
-    $OPENROAD_PYTHON flow/scripts/eco_route.py --def "$FLOW_DIR/diodes/5_3_patch.def" --nets "$FLOW_DIR/diodes/eco_nets.txt" \
-      --out "$FLOW_DIR/diodes/5_3_eco.def" --work "$FLOW_DIR/diodes/route" --threads "$NUM_CORES" --iterations 20 \
-      --lef $TECH_LEF $SC_LEF $ADDITIONAL_LEFS
-    $OPENROAD_PYTHON flow/scripts/b/eco_splice.py --db "$FLOW_DIR/diodes/5_3_patch.odb" \
-      --def "$FLOW_DIR/diodes/route/scratch.def" --nets "$FLOW_DIR/diodes/eco_nets.txt" --out "$FLOW_DIR/5_3_eco.odb"
-    stamp "diodes on $(grep -c . "$FLOW_DIR/diodes/eco_nets.txt") nets"
-    $OPENROAD_PYTHON flow/scripts/eco_drc.py --db "$FLOW_DIR/5_3_eco.odb" \
-      --nets "$FLOW_DIR/eco_nets.txt" "$FLOW_DIR/eco_cleanup_nets.txt" "$FLOW_DIR/diodes/eco_nets.txt" \
-      --report "$FLOW_DIR/reports/5_3_eco_drc.rpt"
-    stamp "router's check after the diodes"
   fi
   ECO_FLOW=$FLOW_DIR $OPENROAD flow/scripts/eco_antenna.tcl
   stamp "antenna check"
