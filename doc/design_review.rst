@@ -349,3 +349,13 @@ route, run 4), which went through detailed routing into the timing ECO:
   of them held), changed no trunk net, and reached a clean router's check
   in 24 minutes, but 28 of its nets broke the antenna rule and the stage
   stopped before its final check.
+
+Status after run 5 of release 1.2 (runs, release 1.2 trials to global
+route, run 5), the timing ECO with diodes on run 4's routed database:
+
+- DR-24 is open: the ECO kept its cells on filler sites free of Metal2,
+  routed its 355 nets, put diodes on 28 of them in two rounds and routed 6
+  in one clean-up (three held nets among them), changed no trunk net, and
+  left the routing and antennas clean after 30.9 minutes; its final check
+  then failed on setup at slow (-0.922 ns, u_regs/mem_spi_owner into
+  u_trk's inputs), so no 1.2 database was finished.

@@ -196,10 +196,61 @@ antenna check               0.4 min  28 nets break the rule: the stage fails
 Twenty-four minutes up to the antenna check, so the step times fit the 30
 minutes, but the database is not usable: the routed database had no
 antenna violation, and all 28 are nets that the ECO routed, long new buffer
-nets among them. The ECO needs an antenna repair on Metal2-free sites, or
-shorter new nets, and the ECO's setup repair does not reach +0.12 ns while
-u_ref_0's read stays at -0.3 ns. Both are open for the next run; the final
-check of every mode at every corner did not run.
+nets among them. The ECO's setup repair does not reach +0.12 ns while
+u_ref_0's read stays at -0.3 ns; the final check of every mode at every
+corner did not run.
+
+Fix: a diode step (flow/scripts/b/eco_diodes.tcl). With the fillers out and
+every other cell fixed, repair_antennas puts its diodes in; eco_place.py
+then moves them to sites free of Metal2, and only their nets are routed
+again. Run by hand on run 4's ECO database, one round put 51 diodes on the
+28 nets (median 1.0 um from where the repair put them) and routed the 28
+nets in 1.7 minutes; the router's check found no marker on them, and the
+antenna check one net still over the rule (6.9 minutes for the round and
+both checks). The ECO now runs up to three such rounds before its router's
+and antenna checks, which run once, at the end.
+
+Run 5: the timing ECO with diodes
+---------------------------------
+
+``make b-eco`` again on run 4's routed database, with the diode rounds, at
+8 threads while CI ran beside it:
+
+=========================== ======== =============================================
+step                        time     result
+=========================== ======== =============================================
+fixes, slow then both       2.4 min  as in run 4
+placement                   0.4 min  174 cells added, 29 resized, 355 nets to route
+routing, 355 nets           12.7 min
+splice                      0.1 min
+diodes, round 1             3.2 min  28 nets
+diodes, round 2             1.7 min  1 net; then none over the rule
+router's check, pass 1      4.6 min  3 markers on ECO nets
+clean-up, 6 nets            1.2 min  three held nets among them (ref_din[127],
+                                     ref_dout[74], u_regs/net9706)
+router's check, pass 2      4.4 min  no marker on a routed net
+antenna check               0.1 min  no net over the rule
+=========================== ======== =============================================
+
+30.9 minutes up to the final check, no trunk net among the 355 + 28 + 6
+routed nets, and the routing and antennas clean. The final check of every
+mode at every corner (flow/scripts/eco_final.py) failed on setup at slow:
+
+::
+
+   func      slow     setup   -0.922      -5.93  hold    0.046       0.00  setup missed
+   func      fast     setup    5.108       0.00  hold    0.012       0.00
+   shift     slow     setup    0.621       0.00  hold    0.046       0.00
+   capture   slow     setup   -0.922      -5.93  hold    0.046       0.00  setup missed
+
+The worst paths are u_regs/mem_spi_owner into u_trk's inputs (-0.922 ns),
+u_spi/bus_addr[11] into u_regs/ref_men (-0.58 ns) and u_ref_2's read
+(-0.28 ns). Hold is met in every mode at every corner (+0.012 ns at fast).
+The memory-enable fanout from mem_spi_owner and the register write decode
+are the two fanout trees of buf_1 stages that repair has not sized up at
+any stage; they, and u_trk's lead of 0.83 ns, which takes time from its
+inputs, are the causes to work on before the next run. The stage failed,
+so no 1.2 database was finished.
 
 The timing ECO on release 1.0's routed database
 -----------------------------------------------

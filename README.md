@@ -56,21 +56,22 @@ them with the release 1.1 run in CI. Its configuration is
 signoff/hopeite-b.toml. `make signoff` now builds and signs off release
 1.2, `make signoff-1.1` release 1.1 and `make signoff-1.0` release 1.0.
 
-State at this commit: the trials reached global route, and run 4 went
-through detailed routing into the timing ECO, which stopped at
-its antenna check (runs/trials-1.2.rst, with the placement in
-runs/place-1.2.png). No 1.2 database has been finished, signed off or
-released, so none of the targets below is met as a sign-off figure, and
-there is no rehearsal yet. Figures of run 4:
+State at this commit: the trials reached global route, run 4 went through
+detailed routing, and run 5's timing ECO reached clean routing and
+antennas but failed its final timing check (runs/trials-1.2.rst, with the
+placement in runs/place-1.2.png). No 1.2 database has been finished,
+signed off or released, so none of the targets below is met as a sign-off
+figure, and there is no rehearsal yet. Figures of runs 4 and 5:
 
-| item | target | run 4 |
+| item | target | runs 4 and 5 |
 |---|---|---|
 | tie cells | at most 1,500 | 1,337 (1,052 in the design, 285 in the spare groups), placed database |
 | spare cells | every row site within 200 um of a group | 95 groups, 1,235 cells, 15,685 um2; farthest free row site 194.0 um |
 | memory leads | within 0.2 ns of plan at slow and fast | 12 of 12 on the routed, extracted database (worst -0.109 ns) |
-| setup, slow | +0.10 ns | -0.417 ns at global route; -0.27 ns after the ECO's setup repair (u_ref_0's read) |
-| memory paths | +0.25 ns at slow | missed on the routed database: u_ref_0 (read -0.261, inputs -0.625), u_ref_2 (read -0.314), u_trk (inputs -0.129) |
-| timing ECO | only changed nets, no trunk, under 30 min | 355 nets and 2 held nets in a clean-up, no trunk; 24 min to the antenna check, which failed on 28 of the ECO's nets |
+| setup, slow | +0.10 ns | -0.417 ns at global route; -0.922 ns in the ECO's final check (u_regs/mem_spi_owner into u_trk's inputs) |
+| hold | met | met in every mode at every corner in the ECO's final check (+0.012 ns at fast) |
+| memory paths | +0.25 ns at slow | missed: u_trk's inputs, u_ref_2's read (-0.28 ns) |
+| timing ECO | only changed nets, no trunk, under 30 min | 355 nets, 28 with diodes, 6 in a clean-up (3 of them held); no trunk; 30.9 min to its final check |
 | standard cells without spares | at most 1.12 mm2 | 1.0915 mm2 at global route, before the ECO |
 
 ## What changed against release 1.0
@@ -151,18 +152,18 @@ still rebuilds its database exactly.
 
 ## Open items and weaknesses
 
-The pending list is empty. For release 1.2, which is not yet routed in
-detail or signed off:
+The pending list is empty. For release 1.2, which is routed in detail but
+not yet finished or signed off:
 
 - **Every 1.2 target** is open until a finished and signed-off 1.2
-  database exists (runs/trials-1.2.rst). On the run 4's routed
-  database, u_ref_0's and u_ref_2's reads and inputs and u_trk's inputs
-  miss the memory paths' +0.25 ns, and the ECO's setup repair stops at
-  -0.27 ns on u_ref_0's read.
-- **The timing ECO has no antenna repair**: on run 4 it left 28
-  of its routed nets over the antenna rule, so the stage fails there. The
-  final check of every mode at every corner has not run on a 1.2
-  database.
+  database exists (runs/trials-1.2.rst). Run 5's ECO failed its final
+  check on setup at slow (-0.922 ns): the memory-enable fanout from
+  u_regs/mem_spi_owner into u_trk, the register write decode into
+  u_regs/ref_men, and u_ref_2's read. Both fanout trees are buf_1 stages
+  that no repair step sized up.
+- **The timing ECO took 30.9 minutes** to its final check in run 5, with
+  CI running beside it, against the 30 minutes of the plan; routing its
+  355 nets took 12.7 of them.
 - **Crossed lead windows**: for u_ref_0, u_ref_2 and u_tbuf_0 the tree
   reaches less lead than the read or the inputs' hold ask for, and for
   u_tbuf_2 and u_tbuf_3 the hold bound, with release 1.1's count of delay
@@ -173,8 +174,8 @@ detail or signed off:
 - **The timing ECO's clean-up** routes both nets of a router marker that
   touches an ECO net, so a held net can be routed again; such nets are
   listed in eco_cleanup_nets.txt. On release 1.0's database, routing the
-  ECO's nets alone again kept 3 of 4 markers; on run 4 one
-  clean-up of 4 nets, two of them held, cleared both markers.
+  ECO's nets alone again kept 3 of 4 markers; in run 5 one clean-up of 6
+  nets, three of them held, cleared the three markers.
 - **Full channels for the spares** are judged by placed-cell density (over
   0.70 in a 50 um window), since OpenROAD gives no routing-demand map at
   placement in this build (`gui::dump_heatmap RUDY` needs the GUI). The
