@@ -143,6 +143,10 @@ clock muxes replace adc_clk, spi_sclk and the result clock by core_clk, so
 that every flip-flop of the chip runs on core_clk. res_clk then carries
 core_clk itself.
 
+Besides the rise of rst_n (section Resets), adc_clk must run while a capture
+is armed or under way and during the command resets. At other times it may
+stop.
+
 Resets
 ------
 
@@ -154,10 +158,10 @@ rst_n is low, sw_en, res_valid, irq, spi_miso, res_data and sw_sel are 0 and
 res_clk is low. ``make reset-x`` found no output at X or Z from reset on, on
 the release run's final netlist and on the RTL.
 
-The two command resets (CTRL.DP_RESET and CTRL.ADC_RESET) are self-timed
-and also need adc_clk running. The SPI logic is reset while spi_cs_n is
-high, which must last at least 200 ns between frames. Lengths and effects of
-each reset are in the interface specification, section Resets.
+The two command resets (CTRL.DP_RESET and CTRL.ADC_RESET) are self-timed.
+The SPI logic is reset while spi_cs_n is high, which must last at least
+200 ns between frames. Lengths and effects of each reset are in the
+interface specification, section Resets.
 
 Board timing
 ------------
@@ -186,7 +190,9 @@ SPI output      spi_miso is launched on a rising edge of    set_output_delay -ma
                 next rising edge
 switch, irq     sw_sel, sw_en and irq are levels, read long set_max_delay 8.68 to the     +2.246 ns         not checked
                 after they change                           ports, no hold check          (sw_sel[2], slow)
-sweep_trig      asynchronous, synchronized in the chip      set_max_delay 8.68, no hold   not a budget      not checked
+sweep_trig      asynchronous, high for at least 17.4 ns     set_max_delay 8.68, no hold   not a budget      not checked
+                (two core_clk periods) and low as long
+                before each rising edge
 =============== =========================================== ============================= ================= ================
 
 The result port has little hold margin at the fast corner, so res_clk must

@@ -39,6 +39,11 @@ ADC data is sampled on the rising edge of adc_clk and may change 1.5 ns to
 the rising edge of res_clk and is sampled by the receiver on the next rising
 edge (output delay 7.8 ns, hold 0 ns at the pads).
 
+sweep_trig is sampled by core_clk through a two-flop synchronizer, and no
+register latches its edge. It must therefore stay high for at least two
+core_clk periods (17.4 ns), and low as long before the next rising edge. A
+shorter pulse can be missed, and the fiber then stays armed with no flag.
+
 In test mode the tester runs core_clk at 25 MHz while shifting and at
 115.2 MHz for the capture pulse. It changes scan_in and scan_en 0 ns to 10 ns
 after a rising core_clk edge at the pins, and reads scan_out 10 ns before the
@@ -61,6 +66,10 @@ starts again at 0. For each fiber it:
 5. captures 2,048 crossings of the auxiliary channel, then hands the pair to
    the transform engine and moves on to the next fiber at step 1.
 
+A rising edge of sweep_trig that reaches the pin more than SETTLE + 1
+core_clk cycles after sw_sel changes is taken if a pair is free, and an
+earlier one is ignored.
+
 A sweep is dropped, and the scheduler moves on to the next fiber without a
 retry, when its 2,048th crossing is not at an ADC sample n < TIMEOUT, with n
 counted as in the design plan, section Capture (ERRORS.SWEEP_TIMEOUT), when a second trigger edge arrives during
@@ -72,25 +81,46 @@ Processing of fiber n overlaps capture of fiber n+1. Each processed sweep
 gives one result frame. The sustained rate is one fiber per 10,240 core_clk
 cycles or better, provided the sweeps come that fast.
 
+A testbench can rely on two bounds. sw_sel changes to the next fiber within
+26 core_clk cycles of the adc_clk edge that latches the sample which
+completes or drops a sweep (about 23 as built). At LANES 4, with sweeps
+ending at least 10,240 core_clk cycles apart, the last byte of a frame
+leaves within 12,000 core_clk cycles of the end of its capture (about 11,500
+as built).
+
 Clearing RUN stops the sequence at the next fiber boundary: no capture is
 armed after that, a capture that is armed but has seen no trigger is
 disarmed (no drop is counted), a capture in progress completes, and every captured sweep
 is processed and sent. STATUS.IDLE is set when all of that has finished and
-the result FIFO is empty, and sw_en then goes low.
+the result FIFO is empty, and sw_en then goes low. RUN set again before
+STATUS.IDLE is accepted. A capture still under way then goes on to the next
+fiber, and otherwise the sequence starts again at fiber 0.
 
 RUN is refused (it stays 0 and ERRORS.RUN_REFUSED is set) if TWID_VALID is
-0, or if REFCAP is 0 and REF_VALID is 0 for any fiber from 0 to NFIBERS.
+0, or if REFCAP is 0 and REF_VALID is 0 for any fiber from 0 to NFIBERS. It
+is also refused while DP_RESET reads 1, and when it is written in the same
+word as DP_RESET or as a BIST_START that is accepted. BIST then starts. A
+write that sets RUN and REFCAP together starts a reference pass.
 
 Reference sweeps
 ~~~~~~~~~~~~~~~~
 
-When RUN is set with REFCAP set, the first pass over the fibers is a
-reference pass: each fiber's spectra are stored as its reference (design
-plan, section Correlation) instead of being correlated. REF_VALID for the
-fiber is set, and TRK_VALID cleared, when its 32nd reference segment is
-written. REFCAP clears itself after the last fiber of the pass has been
-captured, and the sequence then continues with measuring passes. A reference
-sweep gives a frame with the REF flag set and all records zero.
+When RUN is set with REFCAP set, the sequence begins with a reference pass:
+each fiber's spectra are stored as its reference (design plan, section
+Correlation) instead of being correlated. A fiber whose reference sweep is
+dropped gets another at its next turn, and after the first round the pass
+visits only the fibers still without a captured reference sweep. REFCAP
+clears itself once every fiber from 0 to NFIBERS has had its reference
+sweep captured in the pass, so no fiber is measured against a reference that
+was never stored. The sequence then goes on with measuring passes from the
+next fiber in turn. A reference sweep gives a frame with the REF flag set
+and all records zero.
+
+A fiber's REF_VALID is 0 from the start of its reference sweep in the
+engine, before any of its reference is overwritten, until its 32nd reference
+segment is written, which sets REF_VALID and clears TRK_VALID. A store cut
+short by DP_RESET leaves REF_VALID at 0, and RUN without REFCAP is then
+refused (RUN_REFUSED) until the reference is stored again.
 
 Result frame
 ------------
@@ -122,9 +152,9 @@ byte   record content
 
 VALID is set in every record of a measuring frame; EDGE and WEAK say that
 the position has no fraction (design plan, section Peak and sub-lag fit).
-BASE marks the baseline segment, whose y is the drift itself. FIRST marks
-the first sweep after the fiber's reference was set, where y equals the raw
-shift.
+BASE marks the baseline segment, whose y is the drift, filtered like every
+other shift. FIRST marks the first sweep after the fiber's reference was set,
+where y equals the raw shift.
 
 The frame sequence number and DROP_COUNT are cleared by rst_n and by the
 datapath reset. A sweep that the datapath reset drops therefore sets
@@ -161,7 +191,8 @@ Interrupt
 
 irq is high while (IRQ_STATUS and IRQ_EN) is not zero. IRQ_STATUS bits are
 set by hardware and cleared by writing 1. A hardware set in the same cycle as
-a clearing write wins, so no event is lost.
+a clearing write wins, so no event is lost. ERROR is set with every ERRORS
+bit, the sweep errors included.
 
 SPI
 ---
@@ -169,14 +200,15 @@ SPI
 The SPI slave uses mode 0 (CPOL 0): spi_mosi is sampled on the rising edge of
 spi_sclk. spi_miso is launched on the rising edge of spi_sclk and is sampled
 by the master on the next rising edge, so the reply is one edge later than in
-the usual mode 0. spi_sclk runs at up to 20 MHz. spi_cs_n must fall at least
-50 ns before the first rising edge and rise at least 50 ns after the last
-falling edge, and stay high for at least 200 ns between frames.
+the usual mode 0. spi_sclk runs at up to 20 MHz and is high and low for at
+least 25 ns each. spi_cs_n must fall at least 50 ns before the first rising
+edge and rise at least 50 ns after the last falling edge, and stay high for
+at least 200 ns between frames.
 
 A frame is a command byte, a 16-bit word address (most significant bit
 first) and then data words of 32 bits, most significant bit first. The
-address increments after every word. Rising edges are numbered from 0 after
-spi_cs_n falls.
+address increments after every word and wraps from 0xFFFF to 0x0000.
+Rising edges are numbered from 0 after spi_cs_n falls.
 
 ========= ================================================================
 command   frame
@@ -189,11 +221,11 @@ command   frame
 other     ignored until spi_cs_n rises; spi_miso stays 0
 ========= ================================================================
 
-spi_miso is 0 while spi_cs_n is high, and 0 during command, address and
-dummy bits. A read fetches the next word of a burst while the current one is
-shifted out, so a read burst that ends just below a memory window fetches
-one word of the window, which counts as a refused access while the chip is
-not idle. A partial word at the end of a frame is dropped. A read that the
+spi_miso is 0 while spi_cs_n is high, during command, address and dummy
+bits, and during the data words of a write. A read fetches the next word of
+a burst while the current one is shifted out, so a read burst that ends just
+below a memory window fetches one word of the window, which counts as a
+refused access while the chip is not idle. A partial word at the end of a frame is dropped. A read that the
 core could not answer in time returns 0 (it cannot happen at 20 MHz).
 
 Registers
@@ -213,7 +245,8 @@ address name         type reset        fields
                                        bit 3 BIST_PASS, bit 4 TWID_VALID,
                                        bit 5 CAPTURING, bit 6 DP_RST_BUSY,
                                        bit 7 ADC_RST_BUSY, bits 15:8 REF_VALID[7:0],
-                                       bits 23:16 TRK_VALID[7:0], bits 26:24 fiber
+                                       bits 23:16 TRK_VALID[7:0],
+                                       bits 26:24 the fiber on sw_sel
 0x0003  ERRORS       W1C  0            bit 0 SWEEP_TIMEOUT, bit 1 SWEEP_RETRIG,
                                        bit 2 SWEEP_RESET, bit 3 MEM_REFUSED,
                                        bit 4 BIST_REFUSED, bit 5 CFG_REFUSED,
@@ -222,25 +255,30 @@ address name         type reset        fields
 0x0005  IRQ_STATUS   W1C  0            bits as IRQ_EN
 0x0008  NFIBERS      CFG  7            bits 2:0, number of fibers minus one
 0x0009  SETTLE       CFG  1024         bits 15:0, core_clk cycles
-0x000A  TIMEOUT      CFG  8192         bits 15:0, ADC samples after the trigger
+0x000A  TIMEOUT      CFG  8192         bits 15:0, ADC samples from n = 0 (Operation)
 0x000B  BASE_SEG     CFG  0            bits 4:0, the baseline segment
 0x000C  SCALE        CFG  0xFFFF       bits 15:0, halving per stage (design plan)
 0x000D  FILTER       CFG  0            bits 2:0, shift of the tracking filter
-0x0010  FRAME_COUNT  RO   0            bits 15:0, frames sent
-0x0011  DROP_COUNT   RO   0            bits 15:0, sweeps dropped
+0x0010  FRAME_COUNT  RO   0            bits 15:0, frames sent, wraps from 65,535 to 0
+0x0011  DROP_COUNT   RO   0            bits 15:0, sweeps dropped, wraps from 65,535
+                                       to 0
 0x0012  BIST_FAIL    RO   0            bits 11:0, one per macro (see below)
 0x1000  TWIDDLE      MEM  none         256 words, word k-1 = {S[k], C[k]}
 0x2000  REFERENCE    MEM  none         4 banks x 512 words x 2 halves
 0x4000  TRACKER      MEM  none         256 words x 2 halves
 ======= ============ ==== ============ =================================================
 
-STATUS reads 0x00000001 after rst_n (idle, nothing valid).
+Bits that are not listed read 0. STATUS reads 0x00000001 after rst_n (idle,
+nothing valid). STATUS.CAPTURING is 1 from the trigger edge until the sweep
+is captured or dropped, not while capture is armed.
 
 CTRL
 ~~~~
 
-RUN and REFCAP are ordinary bits with the rules of section Operation;
-setting REFCAP while RUN is 1 is refused (CFG_REFUSED). BIST_START,
+RUN and REFCAP are ordinary bits with the rules of section Operation. While
+RUN is 1, a write of 0 clears REFCAP but changes no pass under way, and
+setting REFCAP is refused (CFG_REFUSED). Note that a write that clears RUN
+also clears REFCAP unless it writes REFCAP as 1. BIST_START,
 DP_RESET and ADC_RESET are commands: a write of 1 starts the action, and the
 bit reads 1 until the action is over. Writing 0 to a command bit has no
 effect.
@@ -269,7 +307,9 @@ a memory.
   Writing half 1 of a fiber's last word ((f mod 2) 256 + 255) sets that
   fiber's REF_VALID and clears its TRK_VALID.
 * TRACKER: address 0x4000 + 2 (32 f + g) + half, with the same half rules,
-  in the format of the design plan, section Tracking and drift.
+  in the format of the design plan, section Tracking and drift. REFERENCE
+  and TRACKER share one held half 0. A TRACKER write leaves TRK_VALID
+  unchanged.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -281,6 +321,8 @@ is set. Bits 3:0 of BIST_FAIL are the transform buffers 0 to 3, bit 4 the
 twiddles, bits 6:5 the spectra banks, bits 10:7 the reference banks and bit
 11 the tracker state. BIST overwrites the twiddles, references and tracker
 state, so TWID_VALID, REF_VALID and TRK_VALID are cleared when it starts.
+BIST_DONE, BIST_PASS and BIST_FAIL are cleared then as well. STATUS.IDLE
+stays 1 while BIST runs, so CFG writes are taken then.
 
 A BIST_START while STATUS.IDLE is 0, or while BIST runs, is refused: nothing
 starts and ERRORS.BIST_REFUSED is set. Setting RUN while BIST runs is
@@ -303,8 +345,9 @@ ADC_RESET       self-timed,      capture on both sides: ADC FIFO pointers and   
 spi_cs_n high   200 ns           SPI shift logic and bit counter                    the next frame starts clean
 =============== ================ ================================================ ===============================
 
-While rst_n is low: sw_en, res_valid, irq and spi_miso are 0, res_data and
-sw_sel are 0, and res_clk is low.
+The memories keep their contents through every reset. While rst_n is low:
+sw_en, res_valid, irq and spi_miso are 0, res_data and sw_sel are 0, and
+res_clk is low.
 
 The self-timed resets need adc_clk running, because the ADC side is
 released on its own clock. A self-timed reset holds its domains for 16
@@ -318,11 +361,20 @@ Effects of each reset in traffic:
 * A sweep being captured, and any FIFO words in flight, are dropped and
   flagged (SWEEP_RESET, DROP_COUNT, IRQ_STATUS.DROP). No word written before
   the reset is read after it.
-* ADC_RESET during processing of an earlier sweep does not disturb that
-  processing; the scheduler arms again after the release.
-* DP_RESET abandons processing and any frame in progress: res_valid falls
-  within two res_clk cycles and the frame is cut short. The next frame is
-  complete. RUN is cleared, so the chip is idle after the release.
+* ADC_RESET does not disturb the processing of an earlier sweep, and the
+  scheduler arms again after the release. A capture that is armed and has
+  seen no trigger is armed again for the same fiber after the release, with
+  no drop.
+* A capture starts only on a rising edge of sweep_trig that comes after the
+  arm. The command resets leave the trigger's synchronizer and last level
+  alone, so a line that is already high through a command reset is not
+  taken as a rising edge.
+* DP_RESET abandons processing and any frame in progress. A sweep already
+  captured is abandoned without a flag. res_data and res_valid change only
+  at rising edges of res_clk, also when DP_RESET cuts a frame, because only
+  rst_n clears them at once. res_valid falls within two res_clk cycles of
+  the reset, and the next frame is complete. RUN is cleared, so the chip is
+  idle after the release.
 * A register written by SPI in the same cycle as a reset's release keeps the
   written value.
 
