@@ -44,3 +44,6 @@ for rule in macros square_cells; do
 done
 echo "floorplan check rejects the planted faults:"
 grep "^FAIL" "$work/check.log"
+
+# utilization band at placement
+CHECK_STAGE=place bash tests/check_utilization_rejects.sh "$placed_def"

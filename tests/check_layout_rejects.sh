@@ -159,3 +159,6 @@ if [ $missed -ne 0 ]; then
 fi
 echo "layout check rejects the planted faults:"
 grep "^FAIL" "$work/check.log"
+
+# utilization band of the final database
+bash tests/check_utilization_rejects.sh "$database"

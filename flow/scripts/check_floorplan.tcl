@@ -46,10 +46,25 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-# The plan sets 52% and gives no tolerance, so only a figure outside 40 to 60% fails
-rule utilization [expr {$utilization >= 40.0 && $utilization <= 60.0}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; 52%% planned, 40 to 60%% accepted)" \
-    $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
+
+# One point of utilization is 51,400 um2 on the 2,268 um core. The final
+# database is held to 52% within one point, which allows for the core's
+# rounding to a 30.24 um step (up to 0.7 points) and the 0.24 points that
+# the cell area has varied between routes, and still fails a core one step
+# off (1.4 points).
+set lowest 51.0
+set highest 53.0
+
+# Cells grow by about 0.12 mm2 (2.3 points) from placement to the final
+# database with the tree, hold repair and ECO, so a placed database only
+# has to reach 48%
+if {$placement_stage} {
+  set lowest 48.0
+}
+rule utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; 52%% planned, %.0f to %.0f%% accepted)" \
+    $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] \
+    $lowest $highest]
 
 # Northeast square, one eighth of the core width a side: no cell
 set side [expr {[$core dx] / 8}]
