@@ -250,20 +250,15 @@ picture-routed: $(FINAL_DEPS)
 	klayout -b -r flow/scripts/picture.py -rd def=$(FLOW_DIR)/6_final.def -rd png=$(LAYOUT_PICTURE) -rd routed=1
 
 ci:
-	signoff run signoff/hopeite.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory place
-	signoff run signoff/hopeite.toml --early $(FLOW_DIR)/3_place.odb
-	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
+	$(MAKE) --no-print-directory r2-src
+	signoff run signoff/hopeite-r2.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory r2-model r2-units
+	$(MAKE) --no-print-directory r2-place
+	signoff run signoff/hopeite-r2.toml --early $(R2_FLOW)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan test-check-floorplan $(R2_VARS)
 	bash tests/eco_final_rejects.sh
 	python3 tests/fill_spacing_test.py
 	python3 tests/mutants/survivors.py --self-test
-	$(MAKE) --no-print-directory eco-function
-	sh tests/unit/run_crc.sh
-	python3 tests/eco_check_rejects.py
-	$(MAKE) --no-print-directory stage-digests
-	$(MAKE) --no-print-directory b-place
-	signoff run signoff/hopeite-b.toml --early $(B_FLOW)/3_place.odb
-	$(MAKE) --no-print-directory b-check-floorplan b-test-check-floorplan
 
 # any script in the flow's environment: make tcl SCRIPT=file.tcl
 tcl:
@@ -291,10 +286,11 @@ model:
 	python3 model/fit_table.py --check
 	python3 model/cases.py --check
 
-# sustained rate at 4 and 10 lanes, by the plan's formula and by the bench
-fiber-cycles:
+# sustained rate at 4 to 10 lanes, by the plan's formula and by the bench on
+# release 2.0's sources
+fiber-cycles: r2-src
 	python3 model/cycles.py
-	bash tests/fiber_cycles.sh
+	bash tests/fiber_cycles.sh $(R2_SRC)
 
 # Release 1.1: the frame check byte, made as an ECO on the release 1.0
 # database (flow/eco.mk)
@@ -302,6 +298,10 @@ include flow/eco.mk
 include flow/eco-function.mk
 include flow/b.mk
 include flow/digests.mk
+include flow/r2.mk
+
+# the release that `make signoff` builds and signs off: release 2.0
+signoff: r2-signoff
 
 include flow/handoff.mk
 include flow/reports.mk

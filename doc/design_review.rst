@@ -60,10 +60,11 @@ Second reading
 ===== ============================================== ======== ======================================================== ==========================================
 id    failing case                                   severity fix                                                      covered by
 ===== ============================================== ======== ======================================================== ==========================================
-R2-1  a segment equal to its reference has a          serious fit from the signed neighbour difference                  model check on random speckle; bench run
-      symmetric peak; with both neighbours at 0.1             (cr - cl) / c0, inverted by a table, so equal             test=fraction
-      of the peak the larger-neighbour fit reads              neighbours read exactly zero
-      +0.24 or -0.24 lag, picked by noise
+R2-1  a segment equal to its reference has a          serious vertex of the parabola through the peak and its           the model on random range profiles,
+      symmetric peak; with both neighbours at 0.1             neighbours (design plan, Peak and sub-lag fit), so        python3 tests/fit/speckle.py (an unchanged
+      of the peak the larger-neighbour fit reads              equal neighbours read exactly zero and an unchanged       fiber with noise and a new level within
+      +0.24 or -0.24 lag, picked by noise                     fiber at a new level reads within 1/8 lag                 1/8 lag in at least 90% of segments);
+                                                                                                                        bench runs test=sublag and test=fraction
 R2-2  a sweep with 2,047 crossings never completes,   serious  capture ends at TIMEOUT ADC samples or at a second       bench run test=errors
       or takes its last sample from the next sweep,             trigger; the sweep is dropped and flagged, its pair
       and the sequence stops                                    released, and the scheduler moves to the next fiber

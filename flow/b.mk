@@ -120,7 +120,7 @@ B_VARS = FLOW_DIR=$(B_FLOW) FINAL_DEPS= GRT_LOG=$(B_FLOW)/logs/5_1_grt.log SCAN_
 B_OWN_CHECKS = b-check-layout b-test-check-layout b-scan-flush reset-x b-test-gate capture-power shift-power \
   bist-power test-em b-leads b-area
 
-.PHONY: b-eco b-finish b-views b-check-layout b-test-check-layout b-scan-chains b-scan-flush b-test-gate b-area signoff
+.PHONY: b-eco b-finish b-views b-check-layout b-test-check-layout b-scan-chains b-scan-flush b-test-gate b-area b-signoff
 
 b-check-layout:
 	CHECK_DB=$(B_FLOW)/6_final.odb CHECK_GRT_LOG=$(B_FLOW)/logs/5_1_grt.log $(B_CHECK_VARS) \
@@ -142,7 +142,7 @@ b-area:
 	@cat $(B_FLOW)/reports/6_final_area.txt
 
 # release 1.2: sign-off with every own check beside it
-signoff: b-finish b-views
+b-signoff: b-finish b-views
 	@status=0; \
 	signoff run signoff/hopeite-b.toml $(SIGNOFF_ARGS) > $(B_FLOW)/logs/signoff.log 2>&1 & main=$$!; \
 	$(MAKE) --no-print-directory -k -j 3 $(B_OWN_CHECKS) $(B_VARS) || status=1; \

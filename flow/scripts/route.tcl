@@ -21,12 +21,15 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Overflow is allowed so that the congestion report and the database are
-# written, and the stage then fails on it. The router repeats its rounds of
-# extra iterations while it takes the trunk rule off congested clock nets,
-# so each round is capped at 10.
+# written, and the stage then fails on it. Once a round of extra iterations
+# ends with overflow, the router takes the trunk rule off a congested clock
+# net and starts another round. Release 2.0's placement needed more than 10
+# iterations here; the rule came off clknet_7_36_0 and the next round
+# crashed on a heap underflow (GRT-0183). Each round gets 30, as the final
+# route below does.
 pin_access
 global_route -congestion_report_file $flow_dir/reports/5_1_grt_congestion.rpt \
-  -congestion_iterations 10 -allow_congestion -verbose
+  -congestion_iterations 30 -allow_congestion -verbose
 
 # Antennas are repaired after detailed routing: the incremental reroute
 # after a repair here had not finished in 18 minutes

@@ -219,12 +219,16 @@ module tracker_tb;
     end
 
     initial begin
-        $readmemh("tests/cases/tracker/tracker_config.hex", config_words);
-        $readmemh("tests/cases/tracker/tracker_sweeps.hex", sweeps);
-        $readmemh("tests/cases/tracker/tracker_segments.hex", segments);
-        $readmemh("tests/cases/tracker/tracker_lags.hex", lags);
-        $readmemh("tests/cases/tracker/tracker_state_in.hex", state_in);
-        $readmemh("tests/cases/tracker/tracker_state_out.hex", state_out);
+        string folder;
+        if (!$value$plusargs("cases=%s", folder)) begin
+            folder = "tests/cases/tracker/";
+        end
+        $readmemh({folder, "tracker_config.hex"}, config_words);
+        $readmemh({folder, "tracker_sweeps.hex"}, sweeps);
+        $readmemh({folder, "tracker_segments.hex"}, segments);
+        $readmemh({folder, "tracker_lags.hex"}, lags);
+        $readmemh({folder, "tracker_state_in.hex"}, state_in);
+        $readmemh({folder, "tracker_state_out.hex"}, state_out);
         sweep_count = int'(config_words[0]);
         trk_valid = config_words[1][7:0];
         for (int a = 0; a < 256; a++) begin
