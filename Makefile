@@ -252,7 +252,8 @@ picture-routed: $(FINAL_DEPS)
 ci:
 	$(MAKE) --no-print-directory r2-src
 	signoff run signoff/hopeite-r2.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory r2-model r2-units
+	python3 tests/mutants/survivors.py --release 2.0 build/signoff/hopeite-r2/report.json
+	$(MAKE) --no-print-directory r2-mutant-proofs r2-model r2-units
 	$(MAKE) --no-print-directory r2-place
 	signoff run signoff/hopeite-r2.toml --early $(R2_FLOW)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan $(R2_VARS)

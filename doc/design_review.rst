@@ -17,9 +17,11 @@ DR-1  a segment shifted by 8 lags gives c[0] = 50.3   serious  correlate mean-re
       and c[8] = 48.0 on raw magnitudes, so the               references                                               bench run test=bigshift (at least 9 lags)
       argmax picks lag 0 and the window loses the
       peak
-DR-2  after mean removal the peak follows sinc        serious   fit from the neighbours through an inversion table       model sweep of fractional shifts with the
-      squared, and a parabola puts a shift of 0.25              (design plan, Peak and sub-lag fit)                       error bound; bench run test=fraction
-      at 0.019
+DR-2  after mean removal the peak follows sinc        serious   the vertex of a parabola through the peak and its        python3 tests/fit/speckle.py on random
+      squared, and a parabola puts a shift of 0.25              neighbours (design plan, Peak and sub-lag fit). An       range profiles; bench runs test=fraction
+      at 0.019                                                  inversion of the averaged sinc-squared shape read a      (with the sublag case)
+                                                                single sweep's speckle asymmetry as up to 0.3 lag,
+                                                                so the parabola's pull toward whole lags is accepted
 DR-3  a 256-word octant of W2048 holds k = 0 to 255,  serious   store k = 1 to 256; W^0 bypasses the multiplier           model check of the transform against a
       but k = 256 (45 degrees) is needed and 1.0                                                                          floating-point FFT; every bench frame
       has no Q1.15 code
@@ -33,7 +35,7 @@ DR-6  BIST started during a sweep drops the engine's  serious   BIST only from i
       writes and sends a wrong frame as valid                   BIST_EN changes, valid bits cleared, SPI refused
 DR-7  scan_en held at one value in every mode leaves  serious   scan_en free in shift with a 10 ns input budget          signoff --early in every mode (CI)
       its net untimed
-DR-8  halving bounds the magnitude only; a clipped    serious   saturate the butterfly outputs                           model check; bench run test=clipped
+DR-8  halving bounds the magnitude only; a clipped    serious   saturate the butterfly outputs                           model check; bench run test=bigshift
       sweep reaches 1.25 of full scale by stage 3
 DR-9  the pad ring sits 140 um inside the die and is  serious   die = core + 2 x 320 um + core ring; the floorplan       floorplan check in CI; placement run
       180 um deep, so a 2,650 um die leaves at most             script checks the core against the 1,816 um floor
@@ -51,7 +53,7 @@ DR-13 the result pads rise in 4.11 ns and fall in     minor     about 0.6 ns of 
       3.91 ns into 10 pF, so hold fails by 0.25 to
       0.45 ns
 DR-14 ceil(16 / LANES) leaves lanes idle at 5, 7, 9   minor     stream a segment's 512 products over all lanes           model cycle formula; make fiber-cycles at
-      or 10                                                                                                                LANES 4 and 10
+      or 10                                                                                                                every LANES from 4 to 10
 ===== ============================================== ======== ======================================================== ==========================================
 
 Second reading
@@ -64,7 +66,7 @@ R2-1  a segment equal to its reference has a          serious vertex of the para
       symmetric peak; with both neighbours at 0.1             neighbours (design plan, Peak and sub-lag fit), so        python3 tests/fit/speckle.py (an unchanged
       of the peak the larger-neighbour fit reads              equal neighbours read exactly zero and an unchanged       fiber with noise and a new level within
       +0.24 or -0.24 lag, picked by noise                     fiber at a new level reads within 1/8 lag                 1/8 lag in at least 90% of segments);
-                                                                                                                        bench runs test=sublag and test=fraction
+                                                                                                                        bench run test=fraction (the sublag case)
 R2-2  a sweep with 2,047 crossings never completes,   serious  capture ends at TIMEOUT ADC samples or at a second       bench run test=errors
       or takes its last sample from the next sweep,             trigger; the sweep is dropped and flagged, its pair
       and the sequence stops                                    released, and the scheduler moves to the next fiber

@@ -9,7 +9,7 @@ R2_FLOW    = $(R2_DIR)/flow
 R2_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("r2/design.json"))["files"]))')
 R2_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard r2/*.patch))
 
-.PHONY: r2-src r2-synth r2-place r2-groute r2-finish r2-views r2-function r2-model r2-units r2-signoff
+.PHONY: r2-src r2-synth r2-place r2-groute r2-finish r2-views r2-function r2-model r2-units r2-signoff r2-handoff r2-reports r2-picture r2-mutant-proofs r2-test-mutant-proofs
 
 # the patched copy: rtl/, tb/ and model/ with the patches of eco/ and then r2/
 r2-src:
@@ -58,3 +58,22 @@ r2-units: r2-src
 
 r2-function: r2-src
 	signoff run signoff/hopeite-r2.toml --only design,bench,coverage,mutants --out $(R2_FUNCTION_OUT) -j 6
+	python3 tests/mutants/survivors.py --release 2.0 $(R2_FUNCTION_OUT)/report.json
+	$(R2_MUTANT_PROOFS)
+
+# proofs of the four surviving control mutants on the patched copy; the
+# rejection run breaks each shadow and expects a failure
+R2_MUTANT_PROOFS = python3 tests/mutants/prove.py --source $(R2_SRC) --out $(R2_DIR)/mutants
+r2-mutant-proofs: r2-src
+	$(R2_MUTANT_PROOFS)
+r2-test-mutant-proofs: r2-src
+	$(R2_MUTANT_PROOFS) --reject
+
+# hand-off and reports of release 2.0, from its database and sign-off
+r2-handoff:
+	@$(MAKE) --no-print-directory handoff $(R2_VARS) FINAL_DEPS= SIGNOFF_REPORT=build/signoff/hopeite-r2/report.json \
+	  SIGNOFF_CONFIG=signoff/hopeite-r2.toml
+r2-reports:
+	@$(MAKE) --no-print-directory reports $(R2_VARS) FINAL_DEPS= SIGNOFF_NAME=hopeite-r2
+r2-picture:
+	@$(MAKE) --no-print-directory picture-routed $(R2_VARS) FINAL_DEPS=

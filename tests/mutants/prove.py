@@ -69,7 +69,9 @@ def build(case, source, out, broken):
     out.mkdir(parents=True, exist_ok=True)
     (out / "shadow.sv").write_text(text)
 
-    files = [str(source / path) for path in case["rtl"][:-1]] + [str(out / "shadow.sv")]
+    # release 2.0 has no FIT table
+    files = [str(source / path) for path in case["rtl"][:-1] if (source / path).exists()]
+    files.append(str(out / "shadow.sv"))
     names = [pathlib.Path(path).name for path in files]
     # a broken shadow must give a counterexample, which may lie deeper
     if broken:

@@ -12,13 +12,26 @@ import pathlib
 import re
 import sys
 
-# file, line and register of each proved survivor (tests/mutants/prove.py CASES)
-PROVED = {
-    ("correlator_load.sv", 169, "u_core.u_corr.u_load.rotation"): "load_rotation",
-    ("correlator_sum.sv", 51, "u_core.u_corr.u_sum.group_end"): "sum_group_end",
-    ("tracker.sv", 362, "u_core.u_track.base_pos"): "tracker_base_pos",
-    ("capture.sv", 180, "u_core.u_capture.prev_abs"): "capture_prev_abs",
+# file, line and register of each proved survivor (tests/mutants/prove.py
+# CASES); release 2.0's patches move the tracker and capture lines
+PROVED_LINES = {
+    "1.1": {"correlator_load.sv": 169, "correlator_sum.sv": 51, "tracker.sv": 362, "capture.sv": 180},
+    "2.0": {"correlator_load.sv": 169, "correlator_sum.sv": 51, "tracker.sv": 363, "capture.sv": 189},
 }
+REGISTERS = {
+    "correlator_load.sv": ("u_core.u_corr.u_load.rotation", "load_rotation"),
+    "correlator_sum.sv": ("u_core.u_corr.u_sum.group_end", "sum_group_end"),
+    "tracker.sv": ("u_core.u_track.base_pos", "tracker_base_pos"),
+    "capture.sv": ("u_core.u_capture.prev_abs", "capture_prev_abs"),
+}
+
+
+def proved(release):
+    return {(name, line, REGISTERS[name][0]): REGISTERS[name][1]
+            for name, line in PROVED_LINES[release].items()}
+
+
+PROVED = proved("1.1")
 
 NOTE = re.compile(r"^survivor (\d+) \((\w+)\): (\S+?):(\d+): (.*)$")
 # the register is named after 'in the logic of', or is the subject of 'is never reset'
@@ -99,7 +112,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", nargs="?", help="sign-off's report.json")
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--release", choices=sorted(PROVED_LINES), default="1.1")
     args = parser.parse_args()
+    PROVED.clear()
+    PROVED.update(proved(args.release))
     if args.self_test:
         return self_test()
     if not args.report:
