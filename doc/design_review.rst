@@ -153,8 +153,8 @@ covers (DR-1, DR-2, DR-4, DR-5, DR-6, DR-8, R2-1 and R2-2) hold on the design
 as built. The model's self-checks cover DR-1 to DR-4, DR-8 and DR-14 and pass
 (``make model``). DR-7 and DR-9 are held by ``signoff --early`` and the
 floorplan check in CI, and DR-9 by the layout check on the final database.
-``make fiber-cycles`` measures 10,190 core cycles a fiber at LANES 4 and at
-LANES 10 (DR-14). R2-4 holds: the layout check finds no falling-edge scan
+``make fiber-cycles`` measures 10,190 core cycles a fiber at every LANES
+from 4 to 10 (DR-14). R2-4 holds: the layout check finds no falling-edge scan
 flop.
 
 Status after the fifth run (runs, fifth run: electrical, clock and fill

@@ -9,7 +9,7 @@ R2_FLOW    = $(R2_DIR)/flow
 R2_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("r2/design.json"))["files"]))')
 R2_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard r2/*.patch))
 
-.PHONY: r2-src r2-synth r2-place r2-groute r2-finish r2-views r2-function r2-model r2-units r2-signoff r2-handoff r2-reports r2-picture r2-mutant-proofs r2-test-mutant-proofs
+.PHONY: r2-src r2-synth r2-place r2-groute r2-finish r2-views r2-function r2-model r2-units r2-signoff r2-handoff r2-reports r2-picture r2-mutant-proofs r2-test-mutant-proofs r2-picture-placed
 
 # the patched copy: rtl/, tb/ and model/ with the patches of eco/ and then r2/
 r2-src:
@@ -77,3 +77,5 @@ r2-reports:
 	@$(MAKE) --no-print-directory reports $(R2_VARS) FINAL_DEPS= SIGNOFF_NAME=hopeite-r2
 r2-picture:
 	@$(MAKE) --no-print-directory picture-routed $(R2_VARS) FINAL_DEPS=
+r2-picture-placed: r2-src
+	@$(MAKE) --no-print-directory picture $(R2_VARS)
