@@ -39,3 +39,23 @@ hopeite-eco,setup_slack_ns,0.016108
 hopeite-eco,synth_cells,57822
 hopeite-eco,timed_endpoints,84736
 hopeite-eco,wire_length_um,4.56641e+06
+hopeite-r2,bench_bist_from_ns,45655
+hopeite-r2,bench_bist_to_ns,142555
+hopeite-r2,bench_capture_from_ns,29538
+hopeite-r2,bench_capture_to_ns,38426
+hopeite-r2,bench_fiber_cycles,10190
+hopeite-r2,cell_area_um2,1.15443e+06
+hopeite-r2,core_area_um2,5.14382e+06
+hopeite-r2,die_area_um2,8.9626e+06
+hopeite-r2,die_squareness_um,0
+hopeite-r2,excepted_endpoints,10046
+hopeite-r2,exceptions,29
+hopeite-r2,hold_slack_ns,0.100824
+hopeite-r2,max_delays_ns,8.68
+hopeite-r2,multicycles,3
+hopeite-r2,period_ns,8.68
+hopeite-r2,power_mw,103.331
+hopeite-r2,setup_slack_ns,0.257864
+hopeite-r2,synth_cells,58590
+hopeite-r2,timed_endpoints,85437
+hopeite-r2,wire_length_um,4.60966e+06
