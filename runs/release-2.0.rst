@@ -140,5 +140,12 @@ capture 295.2 mW against 281.1 mW (1.54% drop against 1.45%, the bar being
 1.6%), BIST 148.1 against 147.8 and shift 64.6 against 62.0. The cells
 grew from 1.148 to 1.154 mm2.
 
+``make r2-reports`` on the same database gives the result port's output
+hold at fast as +0.115 ns (res_data[4]) and +0.334 ns (res_valid), against
++0.043 ns in release 1.1, and the worst EM ratio of each mode on its own as
+0.467 in operation, 0.481 in BIST, 0.152 in shift and 0.689 in capture.
+``make r2-handoff`` collected 18 files and the manifest, with the pad order
+of the final database matching the plan.
+
 Not run: an untouched release run from a clean checkout and
 ``signoff run signoff/hopeite-r2.toml --release``.

@@ -17,9 +17,9 @@ runs/signoff.csv as the rows named hopeite-r2), and every own check and
 `make em` passed (runs/release-2.0.rst). The database was built stage by
 stage in the working checkout, with the stage inputs of this commit, so it
 is not a release run from a clean checkout in an empty build folder, and
-`signoff run signoff/hopeite-r2.toml --release` has not run on it. The pending list is empty. Every figure below
-comes from that run, or from `make r2-reports` on its database, unless the
-row names another source.
+`signoff run signoff/hopeite-r2.toml --release` has not run on it. Every
+figure below comes from that run, or from `make r2-reports` on its
+database, unless the row names another source.
 
 ## What changed against release 1.1
 
@@ -57,8 +57,6 @@ round crashed on a heap underflow (GRT-0183).
 
 ## Targets and results
 
-Figures of release 2.0 come from its sign-off run (runs/release-2.0.rst) unless the row names another source.
-
 | target | specification | measured | check |
 |---|---|---|---|
 | sustained rate | one fiber per 10,240 core cycles | 10,190 at LANES 4 (release 2.0's sign-off); 10,190 at every LANES from 4 to 10 on release 2.0's copy (`make fiber-cycles`, r2/rtl.patch of commit 6e187c1) | `signoff` bench, run test=workload; `make fiber-cycles` |
@@ -68,7 +66,7 @@ Figures of release 2.0 come from its sign-off run (runs/release-2.0.rst) unless 
 | die | at most 9,000,000 um2, width equal to height | 2,993.76 um square, 8,962,599 um2 | `signoff` goals |
 | utilization | 52% | 52.3% (cells 1.154 mm2 without fill, macros 1.538 mm2, core 5.144 mm2) | `make check-layout` (51 to 53%), `make check-floorplan` (48 to 53%) |
 | setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | met: +0.258 ns at slow in operation, BIST and capture (u_corr/u_load/magnitude_sum[6] to ref_half[16]), +0.615 ns in shift; typical +3.600 ns (shift +3.885), fast +5.349 ns (shift +5.746); TNS 0 | `signoff` slack |
-| hold, every mode and corner | 0 ns | met: +0.197 ns slow, +0.143 ns typical, +0.101 ns fast in every mode (u_fft/tbuf_b_addr[28] into u_tbuf_3 at fast) | `signoff` slack |
+| hold, every mode and corner | 0 ns | met: +0.197 ns slow, +0.143 ns typical, +0.101 ns fast in every mode (u_fft/tbuf_b_addr[28] into u_tbuf_3 at fast); the result port's output hold at fast +0.115 ns (res_data[4]) and +0.334 ns (res_valid) | `signoff` slack; `make r2-reports` |
 | slew, load, fanout | Liberty's limits | met at every corner (37 of 37 items) | `signoff` electrical |
 | register clock-pin slew | 150 ps at typical | met (29 of 29 items) | `signoff` clocks |
 | clock-domain crossings | every crossing listed with its scheme | met (22 of 22 items; the result port's reset synchronizer now takes rst_n and has its own entry) | `signoff` crossings |
@@ -85,7 +83,7 @@ Figures of release 2.0 come from its sign-off run (runs/release-2.0.rst) unless 
 | mutants | 85% and 70% caught | 93.3% of all mutants and 80.0% of control mutants by the design's own bench (100% and 80.0% with the bistfail bench); the 4 control survivors change no read of their register (see Open items) | `signoff` mutants, `make r2-mutant-proofs` |
 | coverage | 90% lines and branches | 98.1% lines, 96.7% branches by the design's own bench (98.6% and 97.4% with the bistfail bench) | `signoff` coverage |
 | IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.72% (103.3 mW); capture 1.54% (295.2 mW); BIST 1.02% (148.1 mW); shift 0.34% (64.6 mW) (VDD; VSS at most 1.26%) | `signoff` ir, `make capture-power bist-power shift-power` |
-| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar (853,523 items) in the higher of operation and capture; worst 0.689 of it, a Metal1 VDD rail in capture | `make em` |
+| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar (853,523 items); worst 0.467 of it in operation, 0.481 in BIST, 0.152 in shift, 0.689 in capture (all Metal1) (`make r2-reports`, each mode on its own); `make em` (operation and capture together) passes with the same worst | `make em` |
 
 ## Open items and weaknesses
 
