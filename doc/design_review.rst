@@ -362,3 +362,20 @@ route, run 5), the timing ECO with diodes on run 4's routed database:
   left the routing and antennas clean after 30.9 minutes; its final check
   then failed on setup at slow (-0.922 ns, u_regs/mem_spi_owner into
   u_trk's inputs), so no 1.2 database was finished.
+
+Status after release 2.0's sign-off (runs, release 2.0: the first layout
+of the mended design), release 1.0's flow on release 2.0's copy:
+
+- The twelve bench runs and the 24 gate-level runs pass, with the commands
+  run in place of the clipped and sublag runs, which now run inside
+  test=bigshift and test=fraction. R2-1 and DR-2 hold by the fit on random
+  speckle (``make r2-model``) and the sublag case.
+- DR-10 and DR-12 hold: every macro input meets hold at every corner (the
+  worst hold of the chip, +0.101 ns at fast, is an input of u_tbuf_3), and
+  setup at slow is met by +0.258 ns.
+- DR-13 holds: the result port's output hold at fast is +0.115 ns
+  (res_data[4]) and +0.334 ns (res_valid).
+- DR-11 holds: the capture case drops 1.54% on VDD at 295.2 mW against
+  1.6%, and ``make em`` finds every supply wire and via within the bar
+  (worst 0.689, a Metal1 VDD rail in capture).
+- DR-21 to DR-25 belong to release 1.2, which is on hold and was not run.
