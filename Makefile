@@ -251,11 +251,11 @@ picture-routed: $(FINAL_DEPS)
 
 ci:
 	$(MAKE) --no-print-directory r2-src
-	signoff run signoff/hopeite-r2.toml --only lock,design,bench,coverage,mutants
-	python3 tests/mutants/survivors.py --release 2.0 build/signoff/hopeite-r2/report.json
+	signoff run $(R2_CONFIG).toml --only lock,design,bench,coverage,mutants
+	python3 tests/mutants/survivors.py --release $(R2_RELEASE) build/signoff/hopeite-$(R2_NAME)/report.json
 	$(MAKE) --no-print-directory r2-mutant-proofs r2-model r2-units
 	$(MAKE) --no-print-directory r2-place
-	signoff run signoff/hopeite-r2.toml --early $(R2_FLOW)/3_place.odb
+	signoff run $(R2_CONFIG).toml --early $(R2_FLOW)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan $(R2_VARS)
 	bash tests/eco_final_rejects.sh
 	python3 tests/fill_spacing_test.py
@@ -288,7 +288,7 @@ model:
 	python3 model/cases.py --check
 
 # sustained rate at 4 to 10 lanes, by the plan's formula and by the bench on
-# release 2.0's sources
+# the release's sources
 fiber-cycles: r2-src
 	python3 model/cycles.py
 	bash tests/fiber_cycles.sh $(R2_SRC)
@@ -301,7 +301,7 @@ include flow/b.mk
 include flow/digests.mk
 include flow/r2.mk
 
-# the release that `make signoff` builds and signs off: release 2.0
+# the release that `make signoff` builds and signs off: release 2.1
 signoff: r2-signoff
 
 include flow/handoff.mk

@@ -94,7 +94,11 @@ disarmed (no drop is counted), a capture in progress completes, and every captur
 is processed and sent. STATUS.IDLE is set when all of that has finished and
 the result FIFO is empty, and sw_en then goes low. RUN set again before
 STATUS.IDLE is accepted. A capture still under way then goes on to the next
-fiber, and otherwise the sequence starts again at fiber 0.
+fiber, and otherwise the sequence starts again at fiber 0. Either way the
+sequence starts as from idle, with REFCAP as the write leaves it: with
+REFCAP set, the reference pass begins at that fiber; with REFCAP clear, no
+reference pass goes on, even one that the stop interrupted. The capture
+under way keeps the kind that it began with.
 
 RUN is refused (it stays 0 and ERRORS.RUN_REFUSED is set) if TWID_VALID is
 0, or if REFCAP is 0 and REF_VALID is 0 for any fiber from 0 to NFIBERS. It

@@ -13,10 +13,12 @@ import re
 import sys
 
 # file, line and register of each proved survivor (tests/mutants/prove.py
-# CASES); release 2.0's patches move the tracker and capture lines
+# CASES); release 2.0's patches move the tracker and capture lines, and
+# release 2.1's leave them where release 2.0 has them
 PROVED_LINES = {
     "1.1": {"correlator_load.sv": 169, "correlator_sum.sv": 51, "tracker.sv": 362, "capture.sv": 180},
     "2.0": {"correlator_load.sv": 169, "correlator_sum.sv": 51, "tracker.sv": 363, "capture.sv": 189},
+    "2.1": {"correlator_load.sv": 169, "correlator_sum.sv": 51, "tracker.sv": 363, "capture.sv": 189},
 }
 REGISTERS = {
     "correlator_load.sv": ("u_core.u_corr.u_load.rotation", "load_rotation"),
