@@ -74,7 +74,7 @@ measure() {
 }
 
 mkdir -p "$out"
-echo "sources $sources, $(git rev-parse --short HEAD)$(git status --porcelain -- r2 eco rtl tb model | grep -q . && echo ' with local changes')"
+echo "sources $sources, $(git rev-parse --short HEAD)$(git status --porcelain -- r2 r21 eco rtl tb model | grep -q . && echo ' with local changes')"
 rm -f "$out"/*.result
 running=0
 for lanes in $lanes_list; do

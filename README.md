@@ -1,4 +1,4 @@
-# Hopeite-OFDR, release 2.0
+# Hopeite-OFDR, release 2.1
 
 Hopeite-OFDR is a switched-channel OFDR strain interrogator in IHP SG13G2.
 It steps an external optical switch through up to eight sensing fibers, takes
@@ -8,24 +8,29 @@ strain shift of 32 gauge segments per fiber on an 8-bit result port, each
 frame closed by a CRC-8 check byte. The core runs at 115.2 MHz with twelve
 SRAM macros behind an 83-pad ring, on a die of 2,993.76 um a side.
 
-![layout](runs/layout-2.0.png)
+![layout](runs/layout-2.1.png)
 
-Release 2.0 is signed off. `make signoff SIGNOFF_ARGS="-j 12 --record"`
-on its database gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt,
-levels, faults and record do not apply, and the record was written to
-runs/signoff.csv as the rows named hopeite-r2), and every own check and
-`make em` passed (runs/release-2.0.rst). The database was built stage by
-stage in the working checkout, with the stage inputs of this commit, so it
-is not a release run from a clean checkout in an empty build folder, and
-`signoff run signoff/hopeite-r2.toml --release` has not run on it. Every
-figure below comes from that run, or from `make r2-reports` on its
-database, unless the row names another source.
+Release 2.1's layout is built and passed the flow's own final timing check
+(setup +0.214 ns at slow, hold +0.043 ns at fast; runs/release-2.1.rst);
+its sign-off had not finished at this commit. Until it has, the table
+below gives release 2.0's signed-off figures (runs/release-2.0.rst),
+except where a row names release 2.1.
 
-## What changed against release 1.1
+## What changed against release 2.0
 
-Release 2.0 mends six faults that showed at the chip's ports on release 1.1,
-each at its cause, and is laid out anew. The interface specification and the
-design plan describe the behaviour below.
+Release 2.1 mends one fault that showed at the chip's ports on release 2.0,
+at its cause, and is laid out anew.
+
+| fault at the ports | mend | test that fails on release 2.0 |
+|---|---|---|
+| RUN and REFCAP written again before STATUS.IDLE, while a capture was under way, started no reference pass, and REFCAP then read 1 for the rest of the run; RUN alone written again in the same way during a reference pass let the pass go on | the scheduler marks a stop that comes during a capture; RUN set again before that capture ends starts the sequence as from idle at the next fiber, with the reference pass and its mask taken from REFCAP, and the pass that the stop interrupted ends without REFCAP_DONE (scheduler.sv) | bench run test=commands: a measuring capture restarted with RUN and REFCAP (on release 2.0 REFCAP still reads 1 after both fibers' sweeps), and a reference capture restarted with RUN alone (on release 2.0 the next fiber gives a reference frame where a measuring frame is due) |
+
+The interface specification, section Operation, states the rule. The
+reference model gains the fiber sequence at sweep level (the fiber and
+reference flag of each capture, RUN and REFCAP), and its checks run the
+same two restarts and a REFCAP clear during a pass.
+
+Release 2.0 mended six faults of release 1.1:
 
 | fault at the ports | mend | test that fails on release 1.1 |
 |---|---|---|
@@ -39,21 +44,22 @@ design plan describe the behaviour below.
 The fit, on the reference model, which the tracker matches bit for bit
 (`python3 tests/fit/speckle.py`, seed 4096, four runs a case):
 
-| case | release 1.1 | release 2.0 | bar |
+| case | release 1.1 | release 2.0 and 2.1 | bar |
 |---|---|---|---|
 | whole-lag shifts, within 1/8 lag | 23.3% of 744 (0.185 lag rms) | 100% (0.014 lag rms) | 90% |
 | fractional shifts, rms error | 0.304 lag, whole-lag peak 0.284 | 0.237 lag, whole-lag peak 0.284 | below the whole-lag peak |
 | unchanged fiber with noise and a new level, within 1/8 lag of 0 | 46.8% of 1,920 (0.134 lag rms) | 100% (0.006 lag rms) | 90% |
 
 rtl/, tb/ and model/ stay at release 1.0, and eco/ at release 1.1. The
-patches in r2/ go on top of both in a copy (`make r2-src`,
-build/r2/src), which r2/design.json describes; its bench reads the case files
-of tests/cases/r2, which release 2.0's model generates. The layout is built
-by release 1.0's flow stages on that copy in build/r2/flow (flow/r2.mk), and
-signed off with signoff/hopeite-r2.toml. One flow script changed for it: the
-first global route gives each round of extra iterations 30, as the final
-route does, since release 2.0's placement needed more than 10 and the next
-round crashed on a heap underflow (GRT-0183).
+patches in r2/ (release 2.0) and then r21/ (release 2.1) go on top of both
+in a copy (`make r2-src`, build/r21/src), which r21/design.json describes;
+its bench reads the case files of tests/cases/r2, which the model of
+releases 2.0 and 2.1 generates (release 2.1 changes no frame). The layout is
+built by release 1.0's flow stages on that copy in build/r21/flow
+(flow/r2.mk, whose targets keep the r2- prefix of the release 2 line), and
+signed off with signoff/hopeite-r21.toml. Since release 2.0, the first
+global route gives each round of extra iterations 30, as the final route
+does.
 
 ## Targets and results
 
@@ -202,8 +208,8 @@ The test command, run by CI through `.ci/run`, is
 
     make ci
 
-It makes release 2.0's patched copy (`make r2-src`) and runs
-`signoff run signoff/hopeite-r2.toml --only lock,design,bench,coverage,mutants`
+It makes release 2.1's patched copy (`make r2-src`) and runs
+`signoff run signoff/hopeite-r21.toml --only lock,design,bench,coverage,mutants`
 (the lock of the specification's limits and of the released RTL, bench and
 patches, the design rules, the twelve bench runs, coverage and mutants). It
 then compares the surviving mutants with the four proved ones
@@ -223,32 +229,32 @@ that each target reaches a stage with the same command and reuses its
 database. The placer and router repeat their results only at one thread
 count.
 
-`make signoff` builds release 2.0 to GDS (`make r2-finish`) and its hand-off
-views (`make r2-views`), runs `signoff run signoff/hopeite-r2.toml` in every
+`make signoff` builds release 2.1 to GDS (`make r2-finish`) and its hand-off
+views (`make r2-views`), runs `signoff run signoff/hopeite-r21.toml` in every
 mode at every corner, and beside it the project's own checks below on
-release 2.0's database; it fails if any of them fails. A release run is
+release 2.1's database; it fails if any of them fails. A release run is
 `make signoff SIGNOFF_ARGS="-j 12 --record"` from a clean checkout in an
 empty build folder, followed on the same database by
-`signoff run signoff/hopeite-r2.toml --release --out build/signoff/release-2.0`,
+`signoff run signoff/hopeite-r21.toml --release --out build/signoff/release-2.1`,
 which applies the release bars (the design's own bench alone for coverage
 and mutants, the kit's main rules without the extra ones, nothing pending).
 After it:
 
-- `make r2-handoff` collects the hand-off folder (build/r2/flow/handoff):
+- `make r2-handoff` collects the hand-off folder (build/r21/flow/handoff):
   the GDS that sign-off read, the LVS netlist, the netlists with and without
   supply pins, the abstract LEF, Liberty and SPEF at the slow, typical and
   fast corners, the SDC of each mode, the scan-chain description, the pad
   order read from the final database with its check against the plan, and a
   generated manifest;
-- `make r2-reports` (build/r2/reports) writes the timing of each mode at each
+- `make r2-reports` (build/r21/reports) writes the timing of each mode at each
   corner with the port budgets, the IR drop of each rail in each mode and the
   EM check of each mode on its own;
-- `make r2-picture` draws the routed layout (runs/layout-2.0.png).
+- `make r2-picture` draws the routed layout (runs/layout-2.1.png).
 
 Other targets: `make r2-function` runs sign-off's design, bench, coverage
 and mutants checks on the copy with the survivor comparison and the proofs,
 `make fiber-cycles` prints the cycle formula and runs the bench's workload
-on release 2.0's copy at every LANES from 4 to 10, `make unit` and `make
+on release 2.1's copy at every LANES from 4 to 10, `make unit` and `make
 model` run release 1.0's unit benches and model checks, and `make
 macro-density` reads each memory master's metal density from the kit's
 layout.
@@ -281,7 +287,7 @@ fail once on a bad input:
 - `make capture-power`, `shift-power`, `bist-power`: signoff's own power and
   ir checks on the bench's capture run (capture at 8.68 ns with a random
   shift, so about half the flops toggle), through the variant
-  signoff/hopeite-r2-capture.toml, at 40 ns shift and in BIST.
+  signoff/hopeite-r21-capture.toml, at 40 ns shift and in BIST.
 - `make em`: every supply wire and via, in the higher of the functional and
   capture cases and at 1.25 times its current, against 60% of the technology
   LEF's DC limit, from signoff's current maps; `make test-em` shows it
@@ -290,7 +296,7 @@ fail once on a bad input:
   final database against the plan's and the interface specification's pad
   tables; `make test-pad-order` shows it rejecting a swapped pair.
 - `make r2-mutant-proofs`: k-induction proofs (SymbiYosys) on release
-  2.0's copy that each of the four surviving control mutants leaves every
+  2.1's copy that each of the four surviving control mutants leaves every
   read of its register unchanged. `make r2-test-mutant-proofs` breaks each
   shadow register at a read and expects a counterexample.
   tests/mutants/survivors.py compares the survivors of sign-off's mutants
