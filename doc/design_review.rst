@@ -379,3 +379,20 @@ of the mended design), release 1.0's flow on release 2.0's copy:
   1.6%, and ``make em`` finds every supply wire and via within the bar
   (worst 0.689, a Metal1 VDD rail in capture).
 - DR-21 to DR-25 belong to release 1.2, which is on hold and was not run.
+
+Status after release 2.1's sign-off (runs, release 2.1: the layout of the
+restart mend), release 1.0's flow on release 2.1's copy:
+
+- The twelve bench runs and the 24 gate-level runs pass; the commands run
+  now also restarts a measuring capture with RUN and REFCAP and a reference
+  capture with RUN alone. R2-1 and DR-2 hold as in release 2.0 (``make
+  r2-model``, the sublag case).
+- DR-10 and DR-12 hold: every macro input meets hold at every corner, and
+  setup at slow is met by +0.214 ns (u_ref_0's read into the loader). The
+  worst hold of the chip, +0.043 ns at fast, is inside the transform engine.
+- DR-13 holds: the result port's output hold at fast is +0.100 ns
+  (res_data[6]) in the sign-off's slack check.
+- DR-11 holds: the capture case drops 1.47% on VDD at 290.6 mW against
+  1.6%, and ``make em`` finds every supply wire and via within the bar
+  (worst 0.573, a Metal1 VSS rail in capture).
+- DR-21 to DR-25 belong to release 1.2, which is on hold and was not run.

@@ -103,9 +103,63 @@ shift    +1.057 / +4.103 / +5.800 +0.199 / +0.145 / +0.043
 capture  +0.214 / +3.324 / +5.024 +0.199 / +0.145 / +0.043
 ======== ======================== ========================
 
-Sign-off
---------
+Sign-off and the own checks
+---------------------------
 
-``make signoff SIGNOFF_ARGS="-j 12 --record"`` on this database had not
-finished when this page was written.
+``make signoff SIGNOFF_ARGS="-j 12 --record"`` then made the views and ran
+``signoff run signoff/hopeite-r21.toml -j 12 --record`` with the own checks
+beside it, from 01:32 to 03:52 UTC, DRC taking 135 of its minutes:
+**SIGNOFF PASS**, 29 checks passed; frozen, rebuilt, levels, faults and
+record do not apply (the record was written: the rows named hopeite-r21 in
+runs/signoff.csv). Every own check passed, and ``make em`` passed last.
 
+================ ==========================================================
+check            result
+================ ==========================================================
+slack            81 of 81; setup +0.214 ns at slow (+2.279 in shift), hold
+                 +0.043 ns at fast, TNS 0; result port output hold at fast
+                 +0.100 ns (res_data[6])
+equiv            7,911 register next states, 7,899 clocks and resets, 3,436
+                 macro inputs and 16 outputs of the final netlist proved
+                 equal to the synthesis of release 2.1's copy
+rtl              8,353 of 8,450 register next states proved equal to the
+                 RTL; the other 97 rest on 64 random runs of 20,000 cycles
+                 with no difference (not a full proof)
+bench, gatesim   17 of 17 items (12 runs and the bistfail bench), 24 of 24
+                 gate-level runs
+coverage         98.6% lines, 97.4% branches; 98.1% and 96.8% by the own
+                 bench alone
+mutants          100% of all (30 of 30), 80.0% of control (16 of 20);
+                 93.3% and 80.0% by the own bench alone, with the same four
+                 control survivors as release 2.0, at the same lines
+crossings        22 of 22 items
+power, ir        102.5 mW in operation; VDD drop 0.72%, VSS 0.60%
+drc, lvs         863 rules and density, no marker; LVS 29 of 29
+size             54,846 cells, buffers and ties aside
+================ ==========================================================
+
+==================== ==========================================================
+own check            result
+==================== ==========================================================
+check-layout         every rule holds: utilization 52.3% (cells 1,154,236 um2),
+                     454 trunk nets with their rule, chains 1,974, 1,975,
+                     1,975 and 1,975 flops
+test-check-layout    every planted fault caught, utilization 53.1% and 50.9%
+                     rejected, 52.9% and 51.1% accepted
+scan-flush           256 bits through each chain of the final netlist
+reset-x, test-gate   no X or Z on the final netlist and the RTL; the planted
+                     faults caught
+capture, shift, BIST 290.6 mW, 1.47% on VDD; 64.0 mW, 0.32%; 147.6 mW, 1.00%
+em                   854,374 supply wires and vias within 60% of the DC limit
+                     at 1.25 times; worst 0.573 (Metal1 VSS, capture)
+==================== ==========================================================
+
+Against release 2.0's sign-off, setup at slow is +0.214 ns against +0.258,
+hold at fast +0.043 ns against +0.101, operation 102.5 mW against 103.3,
+capture 290.6 mW against 295.2 (1.47% drop against 1.54%), and the cells
+stay at 1.154 mm2.
+
+Not run when this page was written: ``make r2-reports`` (timing with port
+budgets, IR and EM of each mode on its own) and ``make r2-handoff`` on
+this database, an untouched release run from a clean checkout, and
+``signoff run signoff/hopeite-r21.toml --release``.

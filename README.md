@@ -10,11 +10,17 @@ SRAM macros behind an 83-pad ring, on a die of 2,993.76 um a side.
 
 ![layout](runs/layout-2.1.png)
 
-Release 2.1's layout is built and passed the flow's own final timing check
-(setup +0.214 ns at slow, hold +0.043 ns at fast; runs/release-2.1.rst);
-its sign-off had not finished at this commit. Until it has, the table
-below gives release 2.0's signed-off figures (runs/release-2.0.rst),
-except where a row names release 2.1.
+Release 2.1 is signed off. `make signoff SIGNOFF_ARGS="-j 12 --record"`
+on its database gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt,
+levels, faults and record do not apply, and the record was written to
+runs/signoff.csv as the rows named hopeite-r21), and every own check and
+`make em` passed (runs/release-2.1.rst). The database was built by `make
+r2-finish` in the working checkout, with the stage inputs of this commit;
+a clean checkout of the same sources in an empty build folder reproduced it
+byte for byte through detailed routing and was then stopped, so this is not
+a release run, and `signoff run signoff/hopeite-r21.toml --release` has not
+run on it. Every figure below comes from that sign-off unless the row names
+another source.
 
 ## What changed against release 2.0
 
@@ -65,39 +71,47 @@ does.
 
 | target | specification | measured | check |
 |---|---|---|---|
-| sustained rate | one fiber per 10,240 core cycles | 10,190 at LANES 4 (release 2.0's sign-off); 10,190 at every LANES from 4 to 10 on release 2.0's copy (`make fiber-cycles`, r2/rtl.patch of commit 6e187c1) | `signoff` bench, run test=workload; `make fiber-cycles` |
-| transform engine | at most 9,700 cycles a fiber | 8,394 cycles (release 1.0's unit bench; release 2.0 leaves the engine unchanged) | tests/unit/run_fft.sh |
+| sustained rate | one fiber per 10,240 core cycles | 10,190 at LANES 4 (release 2.1's sign-off); 10,190 at every LANES from 4 to 10 on release 2.1's copy (`make fiber-cycles`, sources of commit 9b35de6) | `signoff` bench, run test=workload; `make fiber-cycles` |
+| transform engine | at most 9,700 cycles a fiber | 8,394 cycles (release 1.0's unit bench; releases 2.0 and 2.1 leave the engine unchanged) | tests/unit/run_fft.sh |
 | correlator lanes | 4 to 10, nearest 30,000 cells | LANES = 4 | runs/first-placement.rst |
-| cells | about 58,000 synthesized at LANES 4 (design plan, Sizing) | 58,624 synthesized from release 2.0's copy (release 1.1: 57,822); 54,819 in the final netlist, buffers and ties aside | `signoff` size, placement |
+| cells | about 58,000 synthesized at LANES 4 (design plan, Sizing) | 58,662 synthesized from release 2.1's copy (release 2.0: 58,624); 54,846 in the final netlist, buffers and ties aside | `signoff` size, placement |
 | die | at most 9,000,000 um2, width equal to height | 2,993.76 um square, 8,962,599 um2 | `signoff` goals |
 | utilization | 52% | 52.3% (cells 1.154 mm2 without fill, macros 1.538 mm2, core 5.144 mm2) | `make check-layout` (51 to 53%), `make check-floorplan` (48 to 53%) |
-| setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | met: +0.258 ns at slow in operation, BIST and capture (u_corr/u_load/magnitude_sum[6] to ref_half[16]), +0.615 ns in shift; typical +3.600 ns (shift +3.885), fast +5.349 ns (shift +5.746); TNS 0 | `signoff` slack |
-| hold, every mode and corner | 0 ns | met: +0.197 ns slow, +0.143 ns typical, +0.101 ns fast in every mode (u_fft/tbuf_b_addr[28] into u_tbuf_3 at fast); the result port's output hold at fast +0.115 ns (res_data[4]) and +0.334 ns (res_valid) | `signoff` slack; `make r2-reports` |
+| setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | met: +0.214 ns at slow in operation, BIST and capture (u_ref_0's A_DOUT[41] to u_corr/u_load/ref_word_data[41]), +2.279 ns in shift; typical +3.324 ns, fast +5.024 ns; TNS 0 | `signoff` slack |
+| hold, every mode and corner | 0 ns | met: +0.199 ns slow, +0.145 ns typical, +0.043 ns fast in every mode (u_fft/u_mag_high/magnitude[0] to u_fft/u_spectra/pend_data[16] at fast); the result port's output hold at fast +0.100 ns (res_data[6]) | `signoff` slack |
 | slew, load, fanout | Liberty's limits | met at every corner (37 of 37 items) | `signoff` electrical |
 | register clock-pin slew | 150 ps at typical | met (29 of 29 items) | `signoff` clocks |
-| clock-domain crossings | every crossing listed with its scheme | met (22 of 22 items; the result port's reset synchronizer now takes rst_n and has its own entry) | `signoff` crossings |
-| equivalence with the RTL | every register and macro input | met: equiv 6 of 6, rtl 7 of 7 (equiv proves every register next state, clock, reset and macro input of the final netlist equal to the synthesis of release 2.0's copy; rtl leaves 97 register compare points of the RTL undecided, which rest on sign-off's random runs with no difference (not a full proof)) | `signoff` rtl, equiv |
+| clock-domain crossings | every crossing listed with its scheme | met (22 of 22 items) | `signoff` crossings |
+| equivalence with the RTL | every register and macro input | met: equiv 6 of 6, rtl 7 of 7 (equiv proves 7,911 register next states, 7,899 clocks and resets and 3,436 macro inputs of the final netlist equal to the synthesis of release 2.1's copy; rtl proves 8,353 of 8,450 register next states and leaves 97 compare points undecided, which rest on 64 random runs of 20,000 cycles with no difference (not a full proof)) | `signoff` rtl, equiv |
 | routing, antennas | no violation, no open | clean (routing 5 of 5, antenna 1 of 1) | `signoff` routing, antenna |
 | DRC, LVS | clean | clean: DRC 3 of 3 items, no marker, density included (863 rules; the 1,032 bond-pad markers inside the kit's I/O cells are not counted); LVS 29 of 29 | `signoff` drc, lvs |
 | northeast keep-out | empty square, 1/8 of the core | no cell and no signal wire | `make check-layout` |
 | clock trunks | twice minimum width | all 450 trunk nets keep the rule, none dropped by the global router; no trunk piece under the width beyond a 2.4 um taper at pins | `make check-layout` |
-| memory clocks | each memory clocked no later than its capture registers | met at global route: every memory leads by at least 0.139 ns (u_ref_0), at most 0.897 ns (u_tbuf_3) | build/r2/flow/reports/5_1_grt_memory_clocks.txt |
-| scan chains | four, balanced | 4 chains of 1,974, 1,975, 1,974 and 1,975 flops (7,898); a 256-bit flush through each passes on the final netlist | `make check-layout scan-flush` |
+| memory clocks | each memory clocked no later than its capture registers | met at global route: every memory leads by at least 0.158 ns (u_ref_0), at most 0.882 ns (u_spec_0, port A) | build/r21/flow/reports/5_1_grt_memory_clocks.txt |
+| scan chains | four, balanced | 4 chains of 1,974, 1,975, 1,975 and 1,975 flops (7,899); a 256-bit flush through each passes on the final netlist | `make check-layout scan-flush` |
 | outputs after reset | never X or Z | none on the final netlist and the RTL | `make reset-x` |
-| pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout`, `make r2-handoff` |
+| pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout` |
 | bench | every run passes | 12 of 12 runs on the patched RTL (17 of 17 items with the bistfail bench), every frame checked byte for byte and every change of the result port checked against res_clk; 24 of 24 gate-level runs on the synthesized and final netlists | `signoff` bench, gatesim |
 | mutants | 85% and 70% caught | 93.3% of all mutants and 80.0% of control mutants by the design's own bench (100% and 80.0% with the bistfail bench); the 4 control survivors change no read of their register (see Open items) | `signoff` mutants, `make r2-mutant-proofs` |
-| coverage | 90% lines and branches | 98.1% lines, 96.7% branches by the design's own bench (98.6% and 97.4% with the bistfail bench) | `signoff` coverage |
-| IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.72% (103.3 mW); capture 1.54% (295.2 mW); BIST 1.02% (148.1 mW); shift 0.34% (64.6 mW) (VDD; VSS at most 1.26%) | `signoff` ir, `make capture-power bist-power shift-power` |
-| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar (853,523 items); worst 0.467 of it in operation, 0.481 in BIST, 0.152 in shift, 0.689 in capture (all Metal1) (`make r2-reports`, each mode on its own); `make em` (operation and capture together) passes with the same worst | `make em` |
+| coverage | 90% lines and branches | 98.1% lines, 96.8% branches by the design's own bench (98.6% and 97.4% with the bistfail bench) | `signoff` coverage |
+| IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.72% (102.5 mW); capture 1.47% (290.6 mW); BIST 1.00% (147.6 mW); shift 0.32% (64.0 mW) (VDD; VSS at most 1.20%) | `signoff` ir, `make capture-power bist-power shift-power` |
+| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar (854,374 items); worst 0.573 of it (Metal1 VSS, capture), in `make em` with operation and capture together; each mode on its own (`make r2-reports`) had not finished at this commit | `make em` |
 
 ## Open items and weaknesses
 
-The pending list is empty. For release 2.0:
+The pending list is empty. For release 2.1:
 
-- **Not a release run.** The sign-off above ran on a database built stage
-  by stage in the working checkout (runs/release-2.0.rst). No untouched
-  `make signoff` from a clean checkout has run yet, and no `--release` run.
+- **Not a release run.** The sign-off ran on the working checkout's
+  database. A clean checkout of the same sources in an empty build folder
+  ran `make signoff SIGNOFF_ARGS="-j 12 --record --release"` beside it and
+  reproduced its placement, tree, global-route and detailed-route
+  databases byte for byte, but was stopped in the timing ECO so that the
+  sign-off could run alone; no `--release` run has been made on release
+  2.1.
+- **Restart tests:** the bench restarts a capture with NFIBERS 1 only,
+  once with RUN and REFCAP and once with RUN alone; a restart at NFIBERS 0
+  (where the next fiber is the same fiber), one during a dropped capture
+  and one during the second round of a reference pass are not tested.
 - **The fit pulls toward whole lags.** The parabola reads the averaged
   speckle peak's shifts up to 1/4 lag from a whole lag as that whole lag
   (0.003 lag on average), 1/4 to 3/8 lag off as 0.04 lag and 3/8 to 1/2
@@ -110,7 +124,8 @@ The pending list is empty. For release 2.0:
   The specification does not say what it should read then, and RUN is
   refused until the reference is stored again. No test checks it.
 - **A REFCAP clear during a reference pass** does not end the pass, as
-  the interface specification, section CTRL, says. No test checks it.
+  the interface specification, section CTRL, says. The model's checks run
+  it (test_sequence_refcap_while_running); no bench run does.
 - **Trigger reset mutants**: a mutant that moved trig_last's reset back to
   the command reset could survive the bench, because its false edge comes
   before the scheduler arms again. The mutants check did not draw such a
@@ -122,20 +137,21 @@ The pending list is empty. For release 2.0:
 - **The rate does not move with LANES**: `make fiber-cycles` gives 10,190
   cycles at every LANES from 4 to 10, so the figure may be set by each
   sweep's capture rather than by the correlator. That was not confirmed.
-- **The first global route** needed more than 10 extra iterations on
-  release 2.0's placement, where release 1.0's needed fewer; it now gets 30
-  a round. The street between the reference rows carries most of its
-  overflow before the iterations.
-- **The timing ECO took 93.9 minutes**, against 59.0 in release 1.0's run,
-  with two rounds: the slow passes' repairs left hold at fast 0.072 ns
-  short, and each of the seven routing passes routes every trunk net
-  again, as in release 1.0.
+- **The scheduler's unit bench** (tests/unit/scheduler_tb.sv, `make unit`)
+  holds for release 1.0's scheduler only; it fails on the copies of
+  releases 2.0 and 2.1, whose reference passes differ, and `make r2-units`
+  leaves it out.
+- **Hold at fast is the thinnest margin**: +0.043 ns after the ECO's second
+  round, against +0.101 ns in release 2.0. The timing ECO took 127.6
+  minutes, much of it beside a second flow run on the same machine, and
+  needed a second round because hold at fast was 0.011 ns short after the
+  first.
 
-These items stand from release 1.0 and hold for release 2.0's run:
+These items stand from release 1.0 and hold for release 2.1's run:
 
 - **Memory clock lead**: the tree clocks every memory 0.55 ns ahead of its
   capture registers, one figure for all twelve. At global route the lead
-  ranged from 0.139 ns (u_ref_0) to 0.897 ns (u_tbuf_3). A lead set for each
+  ranged from 0.158 ns (u_ref_0) to 0.882 ns (u_spec_0). A lead set for each
   macro is release 1.2's work. The lead is reported after the tree and after
   global route, not on the final database.
 - **Bank-mux capture registers** stay where the placer puts them, not where
@@ -155,11 +171,11 @@ These items stand from release 1.0 and hold for release 2.0's run:
     It is read only together with group_valid, which is reset, and both
     load on every edge.
   - the tracker's SHIFT match stuck at 1 for base_pos (tracker.sv:363 in
-    release 2.0's copy). base_pos is read only in SHIFT of a segment other
+    the copies of releases 2.0 and 2.1). base_pos is read only in SHIFT of a segment other
     than the baseline, and pos does not change between the baseline's SHIFT
     and the next accepted segment.
-  - capture's take stuck at 1 for prev_abs (capture.sv:189 in release 2.0's
-    copy). In CAPTURE every valid word is taken, so at every crossing the
+  - capture's take stuck at 1 for prev_abs (capture.sv:189 in the copies
+    of releases 2.0 and 2.1). In CAPTURE every valid word is taken, so at every crossing the
     previous cycle's word is the last taken one.
 - Not checked: antenna rules on the bond pads' and output pads' inputs
   (no gate area in their LEF); IOVDD and IOVSS drop; timing of the
@@ -180,12 +196,20 @@ releases rebuild exactly at commit 39b009d: there, `make signoff-1.0` and
 `make signoff-1.1` build and sign them off, and `make stage-digests`
 confirms their stage inputs against the release 1.1 run.
 
+Release 2.0 (runs/release-2.0.rst, commit ac5be02) was signed off with
+SIGNOFF PASS on a database built stage by stage, not in a release run.
+Release 2.1 applies its patches (r2/) and adds its own (r21/), and needed no
+ECO script or metal change of release 2.0. Release 2.0's sign-off
+configuration (signoff/hopeite-r2.toml, signoff/hopeite-r2-capture.toml and
+r2/design.json) stays in the tree outside the build and CI; at commit
+ac5be02, `make signoff` builds and signs off release 2.0 in build/r2.
+
 Release 1.2, a base spin of release 1.1's function with spare cells,
 shared tie cells and a clock lead for each memory (flow/b.mk,
 flow/scripts/b, signoff/hopeite-b.toml, `make b-signoff`), is on hold. Its
 flow reached a detailed route and a timing ECO whose final check missed
 setup at slow by 0.922 ns (runs/trials-1.2.rst); it builds on release 1.1's
-copy, not on release 2.0's, and CI no longer runs it.
+copy, not on release 2.0's or 2.1's, and CI no longer runs it.
 
 ## Documents
 
