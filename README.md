@@ -86,7 +86,7 @@ does.
 | routing, antennas | no violation, no open | clean (routing 5 of 5, antenna 1 of 1) | `signoff` routing, antenna |
 | DRC, LVS | clean | clean: DRC 3 of 3 items, no marker, density included (863 rules; the 1,032 bond-pad markers inside the kit's I/O cells are not counted); LVS 29 of 29 | `signoff` drc, lvs |
 | northeast keep-out | empty square, 1/8 of the core | no cell and no signal wire | `make check-layout` |
-| clock trunks | twice minimum width | all 450 trunk nets keep the rule, none dropped by the global router; no trunk piece under the width beyond a 2.4 um taper at pins | `make check-layout` |
+| clock trunks | twice minimum width | all 454 trunk nets keep the rule, none dropped by the global router; no trunk piece under the width beyond a 2.4 um taper at pins | `make check-layout` |
 | memory clocks | each memory clocked no later than its capture registers | met at global route: every memory leads by at least 0.158 ns (u_ref_0), at most 0.882 ns (u_spec_0, port A) | build/r21/flow/reports/5_1_grt_memory_clocks.txt |
 | scan chains | four, balanced | 4 chains of 1,974, 1,975, 1,975 and 1,975 flops (7,899); a 256-bit flush through each passes on the final netlist | `make check-layout scan-flush` |
 | outputs after reset | never X or Z | none on the final netlist and the RTL | `make reset-x` |
