@@ -159,7 +159,12 @@ hold at fast +0.043 ns against +0.101, operation 102.5 mW against 103.3,
 capture 290.6 mW against 295.2 (1.47% drop against 1.54%), and the cells
 stay at 1.154 mm2.
 
-Not run when this page was written: ``make r2-reports`` (timing with port
-budgets, IR and EM of each mode on its own) and ``make r2-handoff`` on
-this database, an untouched release run from a clean checkout, and
+``make r2-reports`` on the same database gives the result port's output
+hold at fast as +0.100 ns (res_data[6]) and +0.301 ns (res_valid), and the
+worst EM ratio of each mode on its own as 0.501 in operation, 0.518 in
+BIST, 0.126 in shift and 0.573 in capture. ``make r2-handoff`` collected 18
+files and the manifest, with the pad order of the final database matching
+the plan.
+
+Not run: an untouched release run from a clean checkout to its end, and
 ``signoff run signoff/hopeite-r21.toml --release``.

@@ -78,7 +78,7 @@ does.
 | die | at most 9,000,000 um2, width equal to height | 2,993.76 um square, 8,962,599 um2 | `signoff` goals |
 | utilization | 52% | 52.3% (cells 1.154 mm2 without fill, macros 1.538 mm2, core 5.144 mm2) | `make check-layout` (51 to 53%), `make check-floorplan` (48 to 53%) |
 | setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | met: +0.214 ns at slow in operation, BIST and capture (u_ref_0's A_DOUT[41] to u_corr/u_load/ref_word_data[41]), +2.279 ns in shift; typical +3.324 ns, fast +5.024 ns; TNS 0 | `signoff` slack |
-| hold, every mode and corner | 0 ns | met: +0.199 ns slow, +0.145 ns typical, +0.043 ns fast in every mode (u_fft/u_mag_high/magnitude[0] to u_fft/u_spectra/pend_data[16] at fast); the result port's output hold at fast +0.100 ns (res_data[6]) | `signoff` slack |
+| hold, every mode and corner | 0 ns | met: +0.199 ns slow, +0.145 ns typical, +0.043 ns fast in every mode (u_fft/u_mag_high/magnitude[0] to u_fft/u_spectra/pend_data[16] at fast); the result port's output hold at fast +0.100 ns (res_data[6]) and +0.301 ns (res_valid) | `signoff` slack; `make r2-reports` |
 | slew, load, fanout | Liberty's limits | met at every corner (37 of 37 items) | `signoff` electrical |
 | register clock-pin slew | 150 ps at typical | met (29 of 29 items) | `signoff` clocks |
 | clock-domain crossings | every crossing listed with its scheme | met (22 of 22 items) | `signoff` crossings |
@@ -90,12 +90,12 @@ does.
 | memory clocks | each memory clocked no later than its capture registers | met at global route: every memory leads by at least 0.158 ns (u_ref_0), at most 0.882 ns (u_spec_0, port A) | build/r21/flow/reports/5_1_grt_memory_clocks.txt |
 | scan chains | four, balanced | 4 chains of 1,974, 1,975, 1,975 and 1,975 flops (7,899); a 256-bit flush through each passes on the final netlist | `make check-layout scan-flush` |
 | outputs after reset | never X or Z | none on the final netlist and the RTL | `make reset-x` |
-| pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout` |
+| pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout`, `make r2-handoff` |
 | bench | every run passes | 12 of 12 runs on the patched RTL (17 of 17 items with the bistfail bench), every frame checked byte for byte and every change of the result port checked against res_clk; 24 of 24 gate-level runs on the synthesized and final netlists | `signoff` bench, gatesim |
 | mutants | 85% and 70% caught | 93.3% of all mutants and 80.0% of control mutants by the design's own bench (100% and 80.0% with the bistfail bench); the 4 control survivors change no read of their register (see Open items) | `signoff` mutants, `make r2-mutant-proofs` |
 | coverage | 90% lines and branches | 98.1% lines, 96.8% branches by the design's own bench (98.6% and 97.4% with the bistfail bench) | `signoff` coverage |
 | IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.72% (102.5 mW); capture 1.47% (290.6 mW); BIST 1.00% (147.6 mW); shift 0.32% (64.0 mW) (VDD; VSS at most 1.20%) | `signoff` ir, `make capture-power bist-power shift-power` |
-| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar (854,374 items); worst 0.573 of it (Metal1 VSS, capture), in `make em` with operation and capture together; each mode on its own (`make r2-reports`) had not finished at this commit | `make em` |
+| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar (854,374 items); worst 0.573 of it (Metal1 VSS, capture), in `make em` with operation and capture together; each mode on its own (`make r2-reports`): 0.501 in operation, 0.518 in BIST, 0.126 in shift, 0.573 in capture (all Metal1) | `make em` |
 
 ## Open items and weaknesses
 
