@@ -27,6 +27,7 @@ SETUP        = flow/scripts/setup.tcl
 UNMATCHED    = --fail-on '\[WARNING STA-[0-9]+\] .* not found'
 
 .PHONY: all synth floorplan place timing cts groute finish signoff signoff-1.0 early droute eco eco-final-check test-eco-final test-fill-spacing views check-floorplan check-layout test-check-layout \
+        pin-diodes test-pin-diodes antenna-strict drc-recommended test-drc-checks \
         test-check-floorplan scan-chains scan-flush reset-x test-gate capture-power shift-power bist-power em test-em picture picture-routed tcl ci clean unit model fiber-cycles \
         mutant-proofs test-mutant-proofs
 
@@ -73,7 +74,7 @@ timing:
 
 cts: place
 	@$(STAGE) cts --log $(FLOW_DIR)/logs/4_cts.log \
-	  --inputs $(FLOW_DIR)/3_place.odb $(SETUP) flow/scripts/cts.tcl flow/scripts/memory_clocks.tcl $(SDC_FILES) \
+	  --inputs $(FLOW_DIR)/3_place.odb $(SETUP) flow/scripts/cts.tcl flow/scripts/memory_clocks.tcl flow/scripts/pin_diodes.tcl $(SDC_FILES) \
 	  --outputs $(FLOW_DIR)/4_cts.odb $(UNMATCHED) -- \
 	  $(OPENROAD) flow/scripts/cts.tcl
 	@$(MAKE) --no-print-directory timing STAGE_DB=4_cts
@@ -104,7 +105,7 @@ droute: groute
 # only if no slack is negative (flow/scripts/eco.sh, eco_final.py).
 eco: droute
 	@$(STAGE) eco --log $(FLOW_DIR)/logs/5_3_eco.log \
-	  --inputs $(FLOW_DIR)/5_2_route.odb flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_final.py \
+	  --inputs $(FLOW_DIR)/5_2_route.odb flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/pin_diodes.tcl flow/scripts/eco_final.py \
 	    flow/scripts/timing.tcl flow/scripts/extract.tcl $(SDC_FILES) \
 	  --outputs $(FLOW_DIR)/5_3_eco.odb $(UNMATCHED) -- \
 	  env OPENROAD="$(OPENROAD)" PYTHON=python3 bash flow/scripts/eco.sh
@@ -127,7 +128,7 @@ test-fill-spacing:
 # final database, netlist and DEF, then the GDS with seal ring and fill
 finish: eco
 	@$(STAGE) finish --log $(FLOW_DIR)/logs/6_finish.log \
-	  --inputs $(FLOW_DIR)/5_3_eco.odb $(SETUP) flow/scripts/finish.tcl flow/scripts/ring.tcl flow/scripts/gds.py \
+	  --inputs $(FLOW_DIR)/5_3_eco.odb $(SETUP) flow/scripts/finish.tcl flow/scripts/ring.tcl flow/scripts/pin_diodes.tcl flow/scripts/gds.py \
 	  --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds \
 	  --fail-on '^ERROR:' -- \
 	  bash -c '$(OPENROAD) flow/scripts/finish.tcl && \
@@ -159,7 +160,8 @@ views: $(FINAL_DEPS)
 # beside it; EM reads the current maps of both, so it comes last. Every
 # check runs, and the target fails if any of them failed.
 SIGNOFF_ARGS ?= -j $(NUM_CORES)
-OWN_CHECKS = check-layout test-check-layout scan-flush reset-x test-gate capture-power shift-power bist-power test-em
+OWN_CHECKS = check-layout test-check-layout pin-diodes test-pin-diodes antenna-strict drc-recommended test-drc-checks \
+  scan-flush reset-x test-gate capture-power shift-power bist-power test-em
 signoff-1.0: finish views
 	@status=0; \
 	signoff run signoff/hopeite.toml $(SIGNOFF_ARGS) > $(FLOW_DIR)/logs/signoff.log 2>&1 & main=$$!; \
@@ -188,6 +190,27 @@ test-check-layout: $(FINAL_DEPS)
 # reserved square
 test-check-floorplan: place
 	FLOW_DIR=$(FLOW_DIR) bash tests/check_floorplan_rejects.sh $(FLOW_DIR)/3_place.def
+
+# a diode beside every pin of a memory or pad and every gate that one drives
+PIN_DIODE_DB ?= $(FLOW_DIR)/6_final.odb
+pin-diodes: $(FINAL_DEPS)
+	PIN_DIODE_DB=$(PIN_DIODE_DB) PIN_DIODE_REPORT=$(FLOW_DIR)/reports/pin_diodes.txt $(OPENROAD) flow/scripts/check_pin_diodes.tcl
+
+# the pin diode check must reject a diode taken out or moved away
+test-pin-diodes: $(FINAL_DEPS)
+	bash tests/pin_diodes_rejects.sh $(PIN_DIODE_DB) $(FLOW_DIR)/tests/pin_diodes
+
+# antennas on the GDS, a diode or driver counted only from the metal that
+# joins it, and the kit's recommended TopMetal2 spacing beside wide lines
+DRC_THREADS ?= 4
+antenna-strict: $(FINAL_DEPS)
+	bash flow/scripts/antenna_strict.sh $(FLOW_DIR)/6_final.gds hopeite_chip $(FLOW_DIR)/antenna_strict $(DRC_THREADS)
+drc-recommended: $(FINAL_DEPS)
+	bash flow/scripts/drc_recommended.sh $(FLOW_DIR)/6_final.gds hopeite_chip $(FLOW_DIR)/drc_recommended $(DRC_THREADS)
+
+# both GDS checks must reject small planted layouts and pass their mended twins
+test-drc-checks:
+	THREADS=$(DRC_THREADS) bash tests/drc_checks_rejects.sh $(FLOW_DIR)/tests/drc
 
 # scan-chain description of the final netlist, which goes into the hand-off
 SCAN_CHAINS = $(FLOW_DIR)/reports/scan_chains.tsv
@@ -259,6 +282,7 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan test-check-floorplan $(R2_VARS)
 	bash tests/eco_final_rejects.sh
 	python3 tests/fill_spacing_test.py
+	$(MAKE) --no-print-directory test-drc-checks $(R2_VARS)
 	python3 tests/mutants/survivors.py --self-test
 
 # any script in the flow's environment: make tcl SCRIPT=file.tcl

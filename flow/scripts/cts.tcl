@@ -332,6 +332,12 @@ estimate_parasitics -placement
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 
+# Diodes at the pins of the memories and pads (flow/scripts/pin_diodes.tcl),
+# after the tree and the repairs that could split those nets, and before
+# the legal placement that puts them beside their pins
+source flow/scripts/pin_diodes.tcl
+puts "Pin diodes added: [place_pin_diodes]"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -378,9 +384,13 @@ while {[llength $pending] > 0} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    incr loads
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    # a diode at a pad's or memory's clock pin leaves its net a trunk
+    if {[string match sg13g2_antenna* $master]} {
+      continue
+    }
+    incr loads
     set is_trunk_cell 0
     foreach pattern $trunk_cells {
       if {[string match $pattern $master]} {

@@ -428,6 +428,11 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $held] cells held in place"
 detailed_placement
+
+# Diodes for the memory and pad pins and the gates that this pass's
+# buffers put on new nets, and for any that legalization pushed away
+source flow/scripts/pin_diodes.tcl
+puts "ECO: pin diodes added: [place_pin_diodes]"
 check_placement -verbose
 
 # Wires of every net on a new, moved or resized cell are taken up, and only those

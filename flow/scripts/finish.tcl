@@ -8,6 +8,10 @@ set block [ord::get_db_block]
 source flow/scripts/ring.tcl
 widen_outer_ring VDD 12.0
 
+# every pin of a memory or pad, and every gate that one drives, has its diode
+source flow/scripts/pin_diodes.tcl
+puts "Pin diodes: [check_pin_diodes $flow_dir/reports/6_pin_diodes.txt] targets served"
+
 # Outputs
 write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def

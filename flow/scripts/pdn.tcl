@@ -22,8 +22,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # - Metal5 over the macros, 2 um every 20 um: each crossing with a 2.8 um
 #   Metal4 supply pin holds 8 Via4 cuts (1.9 mA), and a macro draws under
 #   10 mA over some 300 crossings a rail
+# The two rings stand 5 um apart: TopMetal2 lines wider than 5 um that run
+# side by side for more than 50 um need 5 um of space (the kit's
+# recommended rule TM2.bR), and the ring's sides are 10 um wide and as long
+# as the core. The inner ring stands 2 um off the core, so the outer one
+# keeps its place 17 um off it.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 2.0 \
   -connect_to_pads
 # The Metal1 rails end at the core's edge and take their current only from
 # the TopMetal1 straps. Joined to the ring, each rail end between the ring
