@@ -214,6 +214,22 @@ def main():
         return finish(f"error, required categories absent: {' '.join(missing)}", 2)
     if judged and not checked:
         return finish(f"error, no category matches '{args.check}'", 2)
+    # each marked shape once, with the categories that mark it; an antenna
+    # gate is marked on every level from the first one over the limit up
+    shapes = {}
+    for name in checked:
+        for marker in by_category[name]:
+            key = (round(marker.location[0], 3), round(marker.location[1], 3))
+            shapes.setdefault(key, []).append(marker)
+    if shapes:
+        print(f"{len(shapes)} marked shapes:")
+        lines.append(f"{len(shapes)} marked shapes:")
+        for (x, y), found in sorted(shapes.items()):
+            ratios = max((m.ratios() for m in found), key=len)
+            row = f"  ({x:.3f}, {y:.3f}) um: {found[0].category} to {found[-1].category}" + (f", {ratios}" if ratios else "")
+            print(row)
+            lines.append(row)
+
     flagged = [name for name in checked if by_category[name]]
     if flagged:
         count = sum(len(by_category[name]) for name in flagged)
