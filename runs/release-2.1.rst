@@ -1,6 +1,12 @@
 Release 2.1: the layout of the restart mend
 ===========================================
 
+This page records release 2.1's first layout, at commit 868e0b0. Its GDS
+breaks the antenna rule on four memory inputs and the recommended TopMetal2
+spacing between the core rings, which this sign-off does not check; the
+second layout (antenna-diodes.rst) replaces it, and runs/layout-2.1.png now
+shows the second layout.
+
 Release 2.1 is release 2.0's function with one more mend: RUN set again
 before STATUS.IDLE while a capture is under way now starts the sequence as
 from idle at the next fiber, with REFCAP as the write leaves it (interface

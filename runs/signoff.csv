@@ -64,18 +64,18 @@ hopeite-r21,bench_bist_to_ns,142555
 hopeite-r21,bench_capture_from_ns,29538
 hopeite-r21,bench_capture_to_ns,38426
 hopeite-r21,bench_fiber_cycles,10190
-hopeite-r21,cell_area_um2,1.15424e+06
+hopeite-r21,cell_area_um2,1.17682e+06
 hopeite-r21,core_area_um2,5.14382e+06
 hopeite-r21,die_area_um2,8.9626e+06
 hopeite-r21,die_squareness_um,0
-hopeite-r21,excepted_endpoints,10060
+hopeite-r21,excepted_endpoints,10120
 hopeite-r21,exceptions,29
-hopeite-r21,hold_slack_ns,0.043031
+hopeite-r21,hold_slack_ns,0.042489
 hopeite-r21,max_delays_ns,8.68
 hopeite-r21,multicycles,3
 hopeite-r21,period_ns,8.68
-hopeite-r21,power_mw,102.496
-hopeite-r21,setup_slack_ns,0.214376
+hopeite-r21,power_mw,102.528
+hopeite-r21,setup_slack_ns,0.255534
 hopeite-r21,synth_cells,58628
-hopeite-r21,timed_endpoints,85475
-hopeite-r21,wire_length_um,4.63488e+06
+hopeite-r21,timed_endpoints,85505
+hopeite-r21,wire_length_um,4.68243e+06

@@ -10,17 +10,33 @@ SRAM macros behind an 83-pad ring, on a die of 2,993.76 um a side.
 
 ![layout](runs/layout-2.1.png)
 
-Release 2.1 is signed off. `make signoff SIGNOFF_ARGS="-j 12 --record"`
-on its database gave **SIGNOFF PASS** (29 checks passed; frozen, rebuilt,
-levels, faults and record do not apply, and the record was written to
-runs/signoff.csv as the rows named hopeite-r21), and every own check and
-`make em` passed (runs/release-2.1.rst). The database was built by `make
-r2-finish` in the working checkout, with the stage inputs of this commit;
-a clean checkout of the same sources in an empty build folder reproduced it
-byte for byte through detailed routing and was then stopped, so this is not
-a release run, and `signoff run signoff/hopeite-r21.toml --release` has not
-run on it. Every figure below comes from that sign-off unless the row names
-another source.
+Release 2.1 is laid out a second time. Its first layout passed sign-off,
+but on its GDS four memory inputs broke the kit's antenna rule once the
+macros' own metal and gates were counted, and the two core rings broke the
+kit's recommended TopMetal2 spacing beside wide lines (TM2.bR). The second
+layout puts an antenna diode beside every memory and pad pin and every gate
+that one drives, and sets the rings 5 um apart (runs/antenna-diodes.rst).
+`make signoff SIGNOFF_ARGS="-j 12 --record"` on its database gave
+**SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and
+record do not apply, and the record was written to runs/signoff.csv as the
+rows named hopeite-r21). Every own check and `make em` passed except `make
+antenna-strict`, which finds one standard-cell net at a ratio of 200.9
+against 200 (see Open items), so `make signoff` itself ends in an error.
+The database was built by `make r2-finish` in the working
+checkout, with the stage inputs of this commit. It is not a release run,
+and `signoff run signoff/hopeite-r21.toml --release` has not run on it.
+Every figure below comes from that sign-off unless the row names another
+source.
+
+## What changed against the first layout
+
+| fault on the first layout's GDS | mend | check |
+|---|---|---|
+| Four memory address inputs above the antenna limit of 200, counted with the metal and gates inside the macro: u_tbuf_1's B_ADDR[4] (243 on Metal3), u_ref_1's A_BIST_ADDR[5] (243 on Metal4), u_spec_1's A_ADDR[7] (234 on Metal3) and B_ADDR[5] (225 on Metal3) | an antenna diode beside each input of a memory or pad and beside each gate that a memory or pad output drives, placed after the tree and again in the timing ECO for the nets its buffers make (flow/scripts/pin_diodes.tcl); the finish stage stops if any of these pins lacks its diode | `make pin-diodes`, `make antenna-strict` |
+| TM2.bR: the core rings, 10 um wide, stood 3 um apart over the whole core side, against 5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um | the rings stand 5 um apart, the inner one 2 um off the core, so the outer ring and its widening toward the pads keep their place (flow/scripts/pdn.tcl) | `make drc-recommended` |
+
+The design, its function and the flow's other stages are those of release
+2.1's first layout.
 
 ## What changed against release 2.0
 
@@ -74,40 +90,68 @@ does.
 | sustained rate | one fiber per 10,240 core cycles | 10,190 at LANES 4 (release 2.1's sign-off); 10,190 at every LANES from 4 to 10 on release 2.1's copy (`make fiber-cycles`, sources of commit 9b35de6) | `signoff` bench, run test=workload; `make fiber-cycles` |
 | transform engine | at most 9,700 cycles a fiber | 8,394 cycles (release 1.0's unit bench; releases 2.0 and 2.1 leave the engine unchanged) | tests/unit/run_fft.sh |
 | correlator lanes | 4 to 10, nearest 30,000 cells | LANES = 4 | runs/first-placement.rst |
-| cells | about 58,000 synthesized at LANES 4 (design plan, Sizing) | 58,662 synthesized from release 2.1's copy (release 2.0: 58,624); 54,846 in the final netlist, buffers and ties aside | `signoff` size, placement |
+| cells | about 58,000 synthesized at LANES 4 (design plan, Sizing) | 58,628 synthesized from release 2.1's copy; 54,846 in the final netlist, buffers and ties aside | `signoff` size, placement |
 | die | at most 9,000,000 um2, width equal to height | 2,993.76 um square, 8,962,599 um2 | `signoff` goals |
-| utilization | 52% | 52.3% (cells 1.154 mm2 without fill, macros 1.538 mm2, core 5.144 mm2) | `make check-layout` (51 to 53%), `make check-floorplan` (48 to 53%) |
-| setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | met: +0.214 ns at slow in operation, BIST and capture (u_ref_0's A_DOUT[41] to u_corr/u_load/ref_word_data[41]), +2.279 ns in shift; typical +3.324 ns, fast +5.024 ns; TNS 0 | `signoff` slack |
-| hold, every mode and corner | 0 ns | met: +0.199 ns slow, +0.145 ns typical, +0.043 ns fast in every mode (u_fft/u_mag_high/magnitude[0] to u_fft/u_spectra/pend_data[16] at fast); the result port's output hold at fast +0.100 ns (res_data[6]) and +0.301 ns (res_valid) | `signoff` slack; `make r2-reports` |
+| utilization | 52% | 52.8% (cells 1.177 mm2 without fill, 27,358 um2 of antenna diodes among them, macros 1.538 mm2, core 5.144 mm2) | `make check-layout` (51 to 53%), `make check-floorplan` (48 to 53%) |
+| setup, every mode and corner | 0 ns at 8.68 ns, 5% OCV | met: +0.256 ns at slow in operation, BIST and capture (u_corr/u_load/magnitude_sum[9] to ref_half[16]), +0.714 ns in shift; typical +3.479 ns, fast +5.155 ns; TNS 0 | `signoff` slack |
+| hold, every mode and corner | 0 ns | met: +0.103 ns slow, +0.067 ns typical, +0.042 ns fast in every mode (u_fft/tbuf_b_din[96] to u_tbuf_3's B_DIN[0] at slow and typical); the result port's output hold at fast +0.095 ns (res_data[4]) and +0.066 ns (res_valid) | `signoff` slack; `make r2-reports` |
 | slew, load, fanout | Liberty's limits | met at every corner (37 of 37 items) | `signoff` electrical |
 | register clock-pin slew | 150 ps at typical | met (29 of 29 items) | `signoff` clocks |
 | clock-domain crossings | every crossing listed with its scheme | met (22 of 22 items) | `signoff` crossings |
 | equivalence with the RTL | every register and macro input | met: equiv 6 of 6, rtl 7 of 7 (equiv proves 7,911 register next states, 7,899 clocks and resets and 3,436 macro inputs of the final netlist equal to the synthesis of release 2.1's copy; rtl proves 8,353 of 8,450 register next states and leaves 97 compare points undecided, which rest on 64 random runs of 20,000 cycles with no difference (not a full proof)) | `signoff` rtl, equiv |
 | routing, antennas | no violation, no open | clean (routing 5 of 5, antenna 1 of 1) | `signoff` routing, antenna |
+| antennas on the GDS, with the macros' and pads' own metal and gates | ratio at most 200, a diode or driver counted from the metal that joins it | missed on one net: 200.9 on Metal4 at a scan flop input in the correlator (see Open items); no memory or pad input over the limit | `make antenna-strict` |
+| antenna diodes at memory and pad pins | a diode beside every memory or pad input and every gate that one drives | 4,494 targets, each with a diode within 45 um (300 um for a pad); 4,158 such diodes | `make pin-diodes`, the finish stage |
 | DRC, LVS | clean | clean: DRC 3 of 3 items, no marker, density included (863 rules; the 1,032 bond-pad markers inside the kit's I/O cells are not counted); LVS 29 of 29 | `signoff` drc, lvs |
+| TopMetal2 spacing beside wide lines (the kit's recommended TM2.bR) | 5 um beside a line wider than 5 um over a run of more than 50 um | no marker on the final GDS, fill and rings included | `make drc-recommended` |
 | northeast keep-out | empty square, 1/8 of the core | no cell and no signal wire | `make check-layout` |
 | clock trunks | twice minimum width | all 454 trunk nets keep the rule, none dropped by the global router; no trunk piece under the width beyond a 2.4 um taper at pins | `make check-layout` |
-| memory clocks | each memory clocked no later than its capture registers | met at global route: every memory leads by at least 0.158 ns (u_ref_0), at most 0.882 ns (u_spec_0, port A) | build/r21/flow/reports/5_1_grt_memory_clocks.txt |
+| memory clocks | each memory clocked no later than its capture registers | met at global route: every memory leads by at least 0.169 ns (u_ref_0), at most 0.853 ns (u_spec_0, port A) | build/r21/flow/reports/5_1_grt_memory_clocks.txt |
 | scan chains | four, balanced | 4 chains of 1,974, 1,975, 1,975 and 1,975 flops (7,899); a 256-bit flush through each passes on the final netlist | `make check-layout scan-flush` |
 | outputs after reset | never X or Z | none on the final netlist and the RTL | `make reset-x` |
-| pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout`, `make r2-handoff` |
+| pads | 83, six core pads a rail | 83, six a rail, in the planned order | `make check-layout` |
 | bench | every run passes | 12 of 12 runs on the patched RTL (17 of 17 items with the bistfail bench), every frame checked byte for byte and every change of the result port checked against res_clk; 24 of 24 gate-level runs on the synthesized and final netlists | `signoff` bench, gatesim |
 | mutants | 85% and 70% caught | 93.3% of all mutants and 80.0% of control mutants by the design's own bench (100% and 80.0% with the bistfail bench); the 4 control survivors change no read of their register (see Open items) | `signoff` mutants, `make r2-mutant-proofs` |
 | coverage | 90% lines and branches | 98.1% lines, 96.8% branches by the design's own bench (98.6% and 97.4% with the bistfail bench) | `signoff` coverage |
-| IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.72% (102.5 mW); capture 1.47% (290.6 mW); BIST 1.00% (147.6 mW); shift 0.32% (64.0 mW) (VDD; VSS at most 1.20%) | `signoff` ir, `make capture-power bist-power shift-power` |
-| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar (854,374 items); worst 0.573 of it (Metal1 VSS, capture), in `make em` with operation and capture together; each mode on its own (`make r2-reports`): 0.501 in operation, 0.518 in BIST, 0.126 in shift, 0.573 in capture (all Metal1) | `make em` |
+| IR drop | within 2% at 1.25 times peak (1.6% a case) | operation 0.71% (102.5 mW); capture 1.46% (290.9 mW); BIST 1.00% (148.0 mW); shift 0.32% (64.1 mW) (VDD; VSS at most 1.20%) | `signoff` ir, `make capture-power bist-power shift-power` |
+| EM | 60% of the DC limit at 1.25 times | every supply wire and via within the bar (854,629 items); worst 0.604 of it (Metal1 VSS, capture), in `make em` with operation and capture together; each mode on its own (`make r2-reports`): 0.531 in operation, 0.545 in BIST, 0.131 in shift, 0.604 in capture (all Metal1) | `make em` |
 
 ## Open items and weaknesses
 
 The pending list is empty. For release 2.1:
 
 - **Not a release run.** The sign-off ran on the working checkout's
-  database. A clean checkout of the same sources in an empty build folder
-  ran `make signoff SIGNOFF_ARGS="-j 12 --record --release"` beside it and
-  reproduced its placement, tree, global-route and detailed-route
-  databases byte for byte, but was stopped in the timing ECO so that the
-  sign-off could run alone; no `--release` run has been made on release
-  2.1.
+  database of the second layout, built stage by stage; no clean-checkout
+  run and no `--release` run has been made on it, and `make r2-handoff`
+  has not collected its hand-off folder.
+- **Antenna miss (`make antenna-strict` fails).** On the second layout's
+  GDS one net stands above the antenna limit of 200: an input of
+  u_core/u_corr/g_lane[0].u_lane/spectrum[8] (SCD or D, whose pins lie
+  0.13 um apart at the marked gates), a scan flop's pair of gates at
+  (2366.6, 2121.8) and (2366.9, 2123.4) um, with a cumulative ratio of
+  200.9 on Metal4 (158.1 of it on Metal3 and 38.5 on Metal4), whose driver
+  joins it only above Metal4. It is a standard-cell net, which the
+  router's check_antennas did not report after the ECO's last routing,
+  probably because it credits the driver on every layer. Every memory and pad input is clean. The detailed route's GDS,
+  read the same way before the timing ECO, had three such nets (231.4 on a
+  nand2 input at Metal3, 205.8 on a u_ref_2 address input at Metal2, and
+  this one); the ECO's reroute cleared the first two. No diode was added
+  for this net after the check.
+- **Pin diodes are placed, not routed.** A diode beside a pin protects the
+  gate only if the router joins it below the long wire, and the router
+  does not see that order. Legalization pushes some diodes up to 45 um
+  from their pin, and the pads next to the northeast keep-out square get
+  theirs 250 to 295 um away, at the nearest free row. The timing ECO added
+  diodes for memory inputs in every pass (248, 69 and 60), for the pins
+  and gates on the nets of its new buffers, so diodes left on the driver
+  side of a split net stay in place without a target.
+- **TM2.bR is checked with a changed rule.** The kit's rule measures
+  TopMetal2 against its own wide part, and with KLayout's default
+  shielding a wide line then hides behind itself, so two wide lines are
+  never measured against each other (on the small case two 10 um lines 3
+  um apart gave no marker). `make drc-recommended` runs a copy of the
+  kit's runset whose TM2.bR check is transparent, and fails unless exactly
+  that line differs from the kit's.
 - **Restart tests:** the bench restarts a capture with NFIBERS 1 only,
   once with RUN and REFCAP and once with RUN alone; a restart at NFIBERS 0
   (where the next fiber is the same fiber), one during a dropped capture
@@ -141,17 +185,14 @@ The pending list is empty. For release 2.1:
   holds for release 1.0's scheduler only; it fails on the copies of
   releases 2.0 and 2.1, whose reference passes differ, and `make r2-units`
   leaves it out.
-- **Hold at fast is the thinnest margin**: +0.043 ns after the ECO's second
-  round, against +0.101 ns in release 2.0. The timing ECO took 127.6
-  minutes, much of it beside a second flow run on the same machine, and
-  needed a second round because hold at fast was 0.011 ns short after the
-  first.
+- **Hold at fast is the thinnest margin**: +0.042 ns in the second layout,
+  against +0.043 ns in the first and +0.101 ns in release 2.0.
 
-These items stand from release 1.0 and hold for release 2.1's run:
+These items stand from release 1.0 and hold for release 2.1's second layout:
 
 - **Memory clock lead**: the tree clocks every memory 0.55 ns ahead of its
   capture registers, one figure for all twelve. At global route the lead
-  ranged from 0.158 ns (u_ref_0) to 0.882 ns (u_spec_0). A lead set for each
+  ranged from 0.169 ns (u_ref_0) to 0.853 ns (u_spec_0). A lead set for each
   macro is release 1.2's work. The lead is reported after the tree and after
   global route, not on the final database.
 - **Bank-mux capture registers** stay where the placer puts them, not where
@@ -177,9 +218,10 @@ These items stand from release 1.0 and hold for release 2.1's run:
   - capture's take stuck at 1 for prev_abs (capture.sv:189 in the copies
     of releases 2.0 and 2.1). In CAPTURE every valid word is taken, so at every crossing the
     previous cycle's word is the last taken one.
-- Not checked: antenna rules on the bond pads' and output pads' inputs
-  (no gate area in their LEF); IOVDD and IOVSS drop; timing of the
-  gate-level runs (zero delay). There are no scan test patterns.
+- Not checked: IOVDD and IOVSS drop; timing of the gate-level runs (zero
+  delay). There are no scan test patterns. The router's antenna check
+  does not see the pads' gates (no gate area in their LEF), but `make
+  antenna-strict` reads them in the GDS.
 
 ## Earlier releases
 
@@ -195,6 +237,11 @@ from release 1.0's exact database, and release 2.0 changed one of release
 releases rebuild exactly at commit 39b009d: there, `make signoff-1.0` and
 `make signoff-1.1` build and sign them off, and `make stage-digests`
 confirms their stage inputs against the release 1.1 run.
+
+Release 2.1's first layout (runs/release-2.1.rst, commit 868e0b0) was
+signed off with SIGNOFF PASS on a database built stage by stage. It breaks
+the antenna rule on four memory inputs and TM2.bR between the core rings,
+as the table above lists; at commit 868e0b0, `make signoff` builds it.
 
 Release 2.0 (runs/release-2.0.rst, commit ac5be02) was signed off with
 SIGNOFF PASS on a database built stage by stage, not in a release run.
@@ -245,8 +292,9 @@ Last come synthesis and the flow through placement (`make r2-place`),
 `signoff --early` on the placed database in every mode, the floorplan check
 with its rejection test, and tests of flow scripts on planted inputs: the
 ECO's final check on ten report sets (`make test-eco-final`), the fill's
-tile spacing on ten pairs of tiles (`make test-fill-spacing`) and the
-survivor comparison on five bad reports.
+tile spacing on ten pairs of tiles (`make test-fill-spacing`), the
+survivor comparison on five bad reports, and the two GDS checks below on
+five small layouts (`make test-drc-checks`).
 
 The flow runs every stage at 8 threads, a count fixed in the Makefile, so
 that each target reaches a stage with the same command and reuses its
@@ -298,6 +346,31 @@ fail once on a bad input:
   own pins aside. `make test-check-floorplan` and `make test-check-layout`
   plant faults and expect them to be caught, and both move utilization a
   tenth of a point past and inside each bound.
+- `make pin-diodes` (final database; the finish stage runs the same check
+  and stops on a miss): every input of a memory or pad, and every gate that
+  a memory or pad output drives, has an antenna diode on its net within 45
+  um, pin to pin, or within 300 um for a pad input. The pads next to the
+  northeast keep-out square find their nearest free row 250 to 295 um
+  away. `make test-pin-diodes` takes out a memory pin's diode and a pad
+  pin's diode and moves a gate's diode by 100 um, and expects each to fail.
+- `make antenna-strict` (final GDS): the kit's antenna deck changed so that
+  a diode or driver protects a gate only from the metal layer that joins
+  it, run from a copy made under the build folder. It reads the metal and
+  gates inside the macros and pads, which the router's antenna check does
+  not see, and any antenna marker fails it. It took 39 minutes at 4
+  threads on the final GDS.
+- `make drc-recommended` (final GDS): the kit's TopMetal2 table with its
+  recommended rules, run from a copy in which TM2.bR measures two wide
+  lines against each other. As shipped, the rule measures TopMetal2
+  against its own wide part, so a wide line is shielded by itself and only
+  wide against narrow pairs are measured. Any TM2.bR marker fails it; TM2.a
+  and TM2.b are listed but left to sign-off.
+- `make test-drc-checks` (in CI) runs both GDS checks on five layouts that
+  tests/cases/drc/make_cases.py writes. A gate under a 20 um Metal1 plate,
+  and a gate under a Metal2 plate whose diode joins only through Metal3,
+  must fail the antenna check, and the Metal1 plate with a diode on Metal1
+  must pass. Two 10 um TopMetal2
+  lines 3 um apart over 100 um must fail TM2.bR while 5 um apart they pass.
 - `make scan-flush`: a 40 ns shift of 256 bits through each of the four
   chains of the final netlist (Icarus), compared at the traced length. It
   first checks the scan-chain description that `make scan-chains` writes
