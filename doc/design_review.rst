@@ -396,3 +396,19 @@ restart mend), release 1.0's flow on release 2.1's copy:
   1.6%, and ``make em`` finds every supply wire and via within the bar
   (worst 0.573, a Metal1 VSS rail in capture).
 - DR-21 to DR-25 belong to release 1.2, which is on hold and was not run.
+
+Status after the sign-off of release 2.1's second layout (runs, release 2.1
+with pin diodes and spaced rings), the same design with antenna diodes at
+the memory and pad pins and the core rings 5 um apart:
+
+- The twelve bench runs and the 24 gate-level runs on the new final netlist
+  pass, and the equivalence and coverage figures match the first layout's.
+- DR-10 and DR-12 hold: every macro input meets hold at every corner, and
+  setup at slow is met by +0.256 ns (inside the loader). The worst hold of
+  the chip, +0.042 ns at fast, is an input of u_tbuf_3 (B_DIN[0]).
+- DR-13 holds: the result port's output hold at fast is +0.066 ns
+  (res_valid) and +0.095 ns (res_data[4]) (``make r2-reports``).
+- DR-11 holds: the capture case drops 1.46% on VDD at 290.9 mW against
+  1.6%, and ``make em`` finds every supply wire and via within the bar
+  (worst 0.604, a Metal1 VSS rail in capture).
+- DR-21 to DR-25 belong to release 1.2, which is on hold and was not run.
