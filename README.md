@@ -132,7 +132,8 @@ The pending list is empty. For release 2.1:
   200.9 on Metal4 (158.1 of it on Metal3 and 38.5 on Metal4), whose driver
   joins it only above Metal4. It is a standard-cell net, which the
   router's check_antennas did not report after the ECO's last routing,
-  probably because it credits the driver on every layer. Every memory and pad input is clean. The detailed route's GDS,
+  probably because it credits the driver on every layer. No memory or pad
+  input is marked. The detailed route's GDS,
   read the same way before the timing ECO, had three such nets (231.4 on a
   nand2 input at Metal3, 205.8 on a u_ref_2 address input at Metal2, and
   this one); the ECO's reroute cleared the first two. No diode was added
@@ -142,9 +143,10 @@ The pending list is empty. For release 2.1:
   does not see that order. Legalization pushes some diodes up to 45 um
   from their pin, and the pads next to the northeast keep-out square get
   theirs 250 to 295 um away, at the nearest free row. The timing ECO added
-  diodes for memory inputs in every pass (248, 69 and 60), for the pins
-  and gates on the nets of its new buffers, so diodes left on the driver
-  side of a split net stay in place without a target.
+  diodes in every pass (248, 69 and 60, most at memory inputs), for the
+  pins and gates on the nets of its new buffers. A diode that a buffer
+  leaves on the driver's side of a split net stays in place; how many do
+  was not counted.
 - **TM2.bR is checked with a changed rule.** The kit's rule measures
   TopMetal2 against its own wide part, and with KLayout's default
   shielding a wide line then hides behind itself, so two wide lines are
